@@ -917,7 +917,7 @@ tree and repair, against the 16,000 planned.
 Slice outline and channels
 --------------------------
 
-* Width: 6.24 + 4 x 160.38 + 3 x 12 + 6.24 = 690 um. The strips of 6.24 um
+* Width: 6.26 + 4 x 160.38 + 3 x 11.988 + 6.26 = 690 um. The strips of 6.26 um
   at the west and east edges hold the pin buffers of the ports outside the
   spine.
 * Height: 35 (south strip) + 132.3 (lower banks) + 40.5 (spine) + 132.3
@@ -930,16 +930,17 @@ every bank's supply pins at their middle (see Power grid).
 
 The banks fix the width, and a 2:1 outline then leaves about 85 um of height
 beyond the two bank rows. The spine, the south strip and the north strip hold
-logic and are not plain channels. The top's own cells (16,701 cells in
-2,551 um2, placed in R07) need a small part of them, which leaves the spine's lower layers to the
+logic and are not plain channels. The top's own cells (16,374 cells in
+2,527 um2, placed in R09) need a small part of them, which leaves the spine's lower layers to the
 request bus, the training broadcast and the escape of 192 pins from each of
 eight banks.
 
-The channels between bank columns are 12 um nominal, the most that a plain
-channel may have. Snapping the bank origins to the site grid widens them to
-12.04 um, which is over that limit and stays listed as a miss. The central
+The channels between bank columns are 222 sites (11.988 um) wide, the most
+whole sites within the 12 um that a plain channel may have. The east and west
+strips are whole sites too, so every bank origin lies on the site grid and
+``place_macro`` does not move it. The central
 channel takes the clock trunk and its buffers. The other two keep the banks on
-a regular pitch of 172.38 um, so that the request bus taps, the clock tree and
+a regular pitch of 172.368 um, so that the request bus taps, the clock tree and
 the M6 and M7 straps repeat for every column. If the banks grow taller at RTL
 freeze, the slice grows by twice the bank's growth in height and the channels
 stay as they are.

@@ -31,13 +31,16 @@ set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 # Outline: 690 um wide, with two rows of four banks, 12 um channels, a spine between the rows, a
 # 35 um strip along the south edge and a 10 um strip along the north edge. The spine is 40.5 um
 # rather than 40, so that the two rows' bank centres lie a whole number of 5.4 um M6 pitches apart.
-# A 1.08 um margin keeps the supply straps clear of the pins.
+# A 1.08 um margin keeps the supply straps clear of the pins. The channel is 222 sites (11.988 um)
+# and the east and west strips are whole sites, so that the banks need no snapping, which widened
+# a 12.0 um channel to 12.04 um.
 set die_width 690.0
-set channel 12.0
+set site_width 0.054
+set channel [expr {floor(12.0 / $site_width) * $site_width}]
 set spine 40.5
 set south_strip 35.0
 set north_strip 10.0
-set edge_strip [expr {($die_width - 4 * $bank_width - 3 * $channel) / 2}]
+set edge_strip [expr {round(($die_width - 4 * $bank_width - 3 * $channel) / 2 / $site_width) * $site_width}]
 set die_height [expr {$south_strip + 2 * $bank_height + $spine + $north_strip}]
 set margin 1.08
 initialize_floorplan -site $site \
