@@ -101,3 +101,13 @@ tree, so hold and DRC have no figure yet.
      -
      -
      - r08_mutants.rst
+   * - R09
+     - llc_slice
+     - placement
+     - -31.2
+     - -12,028
+     -
+     - 0
+     -
+     - 2,527 of its own
+     - r09_top_channels.rst
