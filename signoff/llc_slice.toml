@@ -1,5 +1,5 @@
 # Cache slice top level
-include = "signoff/llc_slice.limits.toml"
+include = ["signoff/llc_slice.limits.toml", "signoff/llc_slice.bumps.toml"]
 design = "design.json"
 patience = 8
 
