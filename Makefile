@@ -37,8 +37,8 @@ BANK_RUN = LEVEL=tag_bank OUT=$(BANK) THREADS=$(THREADS)
 TOP_RUN = LEVEL=llc_slice OUT=$(TOP) THREADS=$(THREADS) BANK_VIEWS=$(BANK)
 
 .PHONY: all flow bank top model FORCE
-.PHONY: bank-synth bank-floorplan bank-pdn bank-global-place bank-place bank-congestion bank-abstract
-.PHONY: top-synth top-floorplan top-pdn top-ir top-global-place top-place top-congestion ci-place
+.PHONY: bank-synth bank-floorplan bank-pdn bank-global-place bank-place bank-congestion bank-scan bank-abstract
+.PHONY: top-synth top-floorplan top-pdn top-ir top-global-place top-place top-congestion top-scan ci-place
 
 all: flow
 
@@ -59,6 +59,7 @@ bank-pdn: $(BANK)/3_pdn.odb
 bank-global-place: $(BANK)/4_1_global_place.odb
 bank-place: $(BANK)/4_place.odb $(BANK)/4_place_timing.rpt
 bank-congestion: $(BANK)/4_place_congestion.log
+bank-scan: $(BANK)/4_2_scan.odb
 bank-abstract: $(BANK_VIEWS)
 
 # CI runs the bank through global placement
@@ -108,6 +109,13 @@ $(BANK)/congestion.stamp: $(BANK)/4_place.odb FORCE
 $(BANK)/4_place_congestion.log: $(BANK)/congestion.stamp
 	$(BANK_RUN) $(OPENROAD) flow/congestion.tcl 2>&1 | tee $@
 
+# Stitch the scan chains on the placed database
+$(BANK)/scan.stamp: $(BANK)/4_place.odb FORCE
+	$(call refresh,$< flow/settings.tcl flow/scan_stitch.tcl)
+
+$(BANK)/4_2_scan.odb $(BANK)/scan_chains.txt &: $(BANK)/scan.stamp
+	$(BANK_RUN) $(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(BANK)/4_2_scan.log
+
 $(BANK)/abstract.stamp: $(BANK)/4_place.odb FORCE
 	$(call refresh,$< flow/settings.tcl flow/abstract.tcl $(BANK_SDC))
 
@@ -125,6 +133,7 @@ top-ir: $(TOP)/3_ir_grid.rpt
 top-global-place: $(TOP)/4_1_global_place.odb
 top-place: $(TOP)/4_place.odb $(TOP)/4_place_timing.rpt
 top-congestion: $(TOP)/4_place_congestion.log
+top-scan: $(TOP)/4_2_scan.odb
 
 $(TOP)/synth.stamp: FORCE
 	$(call refresh,$(TOP_RTL) $(BANK_RTL) flow/synth.tcl)
@@ -174,6 +183,52 @@ $(TOP)/congestion.stamp: $(TOP)/4_place.odb FORCE
 
 $(TOP)/4_place_congestion.log: $(TOP)/congestion.stamp
 	$(TOP_RUN) $(OPENROAD) flow/congestion.tcl 2>&1 | tee $@
+
+# The slice's chains each take one bank chain, so the slice reads the bank's stitched database
+$(TOP)/scan.stamp: $(TOP)/4_place.odb $(BANK)/4_2_scan.odb FORCE
+	$(call refresh,$< $(BANK)/scan_chains.txt flow/settings.tcl flow/scan_stitch.tcl)
+
+$(TOP)/4_2_scan.odb $(TOP)/scan_chains.txt &: $(TOP)/scan.stamp
+	$(TOP_RUN) $(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(TOP)/4_2_scan.log
+
+# Scan checks: chain balance, lockup latches and synchronizers on the stitched databases, each
+# seen to fail on a bad stitch, then a shift simulation through every chain
+.PHONY: scan-check scan-shift
+scan-check: $(BANK)/4_2_scan.odb $(TOP)/4_2_scan.odb
+	LEVEL=tag_bank DB=$(BANK)/4_2_scan.odb $(OPENROAD) scripts/check_scan.tcl 2>&1 | tee $(BANK)/4_2_scan_check.log
+	LEVEL=llc_slice DB=$(TOP)/4_2_scan.odb BANK_DB=$(BANK)/4_2_scan.odb $(OPENROAD) scripts/check_scan.tcl 2>&1 | tee $(TOP)/4_2_scan_check.log
+	! LEVEL=tag_bank DB=$(BANK)/4_2_scan.odb CASE=tests/cases/scan_unbalanced_chain.tcl $(OPENROAD) scripts/check_scan.tcl > $(BANK)/4_2_scan_unbalanced.log 2>&1
+	! LEVEL=tag_bank DB=$(BANK)/4_2_scan.odb CASE=tests/cases/scan_missing_lockup.tcl $(OPENROAD) scripts/check_scan.tcl > $(BANK)/4_2_scan_lockup.log 2>&1
+	! LEVEL=llc_slice DB=$(TOP)/4_2_scan.odb BANK_DB=$(BANK)/4_2_scan.odb CASE=tests/cases/scan_missing_lockup.tcl $(OPENROAD) scripts/check_scan.tcl > $(TOP)/4_2_scan_lockup.log 2>&1
+	! LEVEL=llc_slice DB=$(TOP)/4_2_scan.odb BANK_DB=$(BANK)/4_2_scan.odb CASE=tests/cases/scan_synchronizer_split.tcl $(OPENROAD) scripts/check_scan.tcl > $(TOP)/4_2_scan_synchronizer.log 2>&1
+	@echo "The scan check fails on each bad stitch in tests/cases"
+
+scan-shift: $(BANK)/4_2_scan.odb $(TOP)/4_2_scan.odb
+	THREADS=$(THREADS) bash scripts/scan_shift.sh tag_bank $(BUILD)
+	THREADS=$(THREADS) bash scripts/scan_shift.sh llc_slice $(BUILD)
+
+# Own checks beside sign-off: the four-state reset simulation, seen to fail with the TAP's reset
+# held, flat timing across the hierarchy, one corner and mode a session, and the targets that
+# sign-off does not measure
+.PHONY: fourstate flat-timing targets
+fourstate:
+	OUT=$(BUILD)/fourstate bash scripts/fourstate.sh
+	! OUT=$(BUILD)/fourstate_case CASE=tests/cases/fourstate_tap_reset_held.sv bash scripts/fourstate.sh > $(BUILD)/fourstate_case.log 2>&1
+	@echo "The four-state simulation fails with the TAP's reset held"
+
+flat-timing:
+	@mkdir -p $(BUILD)/flat_timing
+	status=0; for corner in SS FF; do for mode in func shift capture mbist; do \
+	  TOP_NETLIST=$(TOP)/6_final.v BANK_NETLIST=$(BANK)/6_final.v \
+	  TOP_SPEF=$(TOP)/6_final_$$corner.spef BANK_SPEF=$(BANK)/6_final_$$corner.spef \
+	  CORNER=$$corner MODE=$$mode OUT=$(BUILD)/flat_timing \
+	  sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(BUILD)/flat_timing/$${mode}_$${corner}.log 2>&1 || status=1; \
+	  grep -E "^(setup|hold) |^FLAT TIMING" $(BUILD)/flat_timing/$${mode}_$${corner}.log; \
+	done; done; exit $$status
+
+targets:
+	LEVEL=tag_bank DB=$(BANK)/6_final.odb $(OPENROAD) scripts/check_targets.tcl
+	LEVEL=llc_slice DB=$(TOP)/6_final.odb $(OPENROAD) scripts/check_targets.tcl
 
 # Continuous integration: function checks of both levels, the bank through global placement,
 # early sign-off of both levels and the floorplan check

@@ -48,6 +48,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched on the placed database"
 
+# Lockup latches where a slice chain passes from pclk to clk flops
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "negative-level lockup latches that the scan stitch puts where a chain passes from pclk to clk flops, on the scan path alone"
+
 # Scan ports outside shift take the tester's budget, 30% of the period
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]

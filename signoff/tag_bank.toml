@@ -42,6 +42,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched on the placed database"
 
+# Lockup latches at both ends of each scan chain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "negative-level lockup latches that the scan stitch puts at both ends of each chain, on the scan path alone"
+
 # Port budgets of the partition: the slice's request bus takes about 600 ps to the farthest bank,
 # and a result needs about 500 ps to reach the merge register at the spine's centre
 [[timing.port]]

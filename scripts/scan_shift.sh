@@ -1,0 +1,68 @@
+#!/usr/bin/env bash
+# Scan shift simulation
+
+# Usage: scripts/scan_shift.sh LEVEL [BUILD]
+# Shifts a pattern through every chain of the stitched netlist of LEVEL (tag_bank or llc_slice),
+# written from BUILD/LEVEL/4_2_scan.odb, with the lengths from BUILD/LEVEL/scan_chains.txt.
+# The slice also needs the stitched bank in BUILD/tag_bank. A CASE file, if given, is sourced on the
+# level's database before its netlist is written, to show that a bad stitch fails.
+
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+level=$1
+build=${2:-build}
+out=$build/$level
+work=$out/scan_shift${CASE:+_case}
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+threads=${THREADS:-4}
+mkdir -p "$work/cells"
+
+# Write the stitched netlists
+netlists=("$work/$level.v")
+databases=("$out/4_2_scan.odb")
+if [ "$level" = llc_slice ]; then
+  netlists+=("$work/tag_bank.v")
+  databases+=("$build/tag_bank/4_2_scan.odb")
+fi
+for i in "${!netlists[@]}"; do
+  echo "scan_shift: writing ${netlists[$i]} from ${databases[$i]}"
+  echo "read_db ${databases[$i]}" > "$work/write_netlist.tcl"
+  if [ "$i" -eq 0 ] && [ -n "${CASE:-}" ]; then
+    echo "scan_shift: applying case $CASE"
+    echo "source $CASE" >> "$work/write_netlist.tcl"
+  fi
+  echo "write_verilog ${netlists[$i]}" >> "$work/write_netlist.tcl"
+  openroad -no_init -no_splash -exit "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1 ||
+    { tail -5 "$work/write_netlist.log"; echo "SCAN FAIL: no netlist"; exit 1; }
+done
+
+# Copy the kit's combinational models for both flavours, without the UDP tables that Verilator
+# does not read; scan_cells.v stands in for the sequential ones
+echo "scan_shift: preparing cell models from $cells"
+models=()
+for file in "$cells"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_*.v; do
+  name=$(basename "$file" .v)
+  sed '/^primitive/,/^endprimitive/d' "$file" > "$work/cells/$name.v"
+  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$work/cells/$name.v" > "$work/cells/${name}_L.v"
+  models+=("$work/cells/$name.v" "$work/cells/${name}_L.v")
+done
+models+=("$cells/empty.v" tb/scan/scan_cells.v rtl/macros/*.sv)
+
+# Chain lengths from the chain description
+plusargs=$(awk '/^chain / { printf "+length_%s=%s ", $2, $8 }' "$out/scan_chains.txt")
+chains=$(grep -c '^chain ' "$out/scan_chains.txt")
+echo "scan_shift: $chains chains, $plusargs"
+
+# Build and run
+echo "scan_shift: building with Verilator"
+start=$(date +%s)
+timeout 1800 verilator --binary --timing -j "$threads" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+  --top-module "${level}_scan_tb" -Mdir "$work/obj" \
+  "${models[@]}" "${netlists[@]}" tb/scan/scan_checker.sv "tb/scan/${level}_scan_tb.sv" \
+  > "$work/build.log" 2>&1 || { tail -20 "$work/build.log"; echo "SCAN FAIL: the bench did not build"; exit 1; }
+echo "scan_shift: built in $(( $(date +%s) - start )) s, running"
+start=$(date +%s)
+timeout 600 "$work/obj/V${level}_scan_tb" $plusargs | tee "$work/scan_shift.log" || true
+echo "scan_shift: ran in $(( $(date +%s) - start )) s"
+grep -q '^SCAN PASS' "$work/scan_shift.log"
