@@ -75,6 +75,10 @@ echo "ci: running slice_function in the background"
 signoff run signoff/llc_slice.toml --only lock,design,bench,mutants -j 4 --out "$out/signoff_llc_slice" > "$out/slice_function.log" 2>&1 &
 slice_job=$!
 
+# Four-state reset simulation with TCK parked, and its bad case
+step fourstate env OUT=build/ci/fourstate bash scripts/fourstate.sh
+step_fails fourstate_bad_case env OUT=build/ci/fourstate_case CASE=tests/cases/fourstate_tap_reset_held.sv bash scripts/fourstate.sh
+
 # Partition through global placement, then the slice's synthesis
 step bank_global_place make THREADS=4 bank-global-place
 step slice_synthesis make THREADS=4 top-synth

@@ -1,0 +1,3 @@
+# Bad constraints: the mode's clocks lost after the SDC is read
+
+delete_clock [all_clocks]
