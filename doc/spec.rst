@@ -641,6 +641,38 @@ until the chains are stitched on the placed database. ``scan_en`` and
 buffered. Clock gates are the kit's ``ICGx1_ASAP7_75t_R`` behind a
 wrapper and take ``scan_en`` as their test enable.
 
+Stitched chains
+---------------
+
+The stitch stage (``flow/scan_stitch.tcl``, ``make bank-scan`` and
+``make top-scan``) works on the placed database and writes the chain
+description for pattern generation as ``scan_chains.txt`` beside the database.
+It lists every chain from its scan input to its scan output, element by
+element, with each element's clock. Give that file to pattern generation
+together with these rules:
+
+* Hold ``scan_mode`` at 1 throughout, and ``scan_en`` at 1 while you shift.
+  Pulse ``clk`` and ``pclk`` from one tester edge at up to 100 MHz, and keep
+  ``tck`` parked, because the TAP's flops are not in the chains.
+* Every ASAP7 scan flop has only an inverted output, so a bit is inverted once
+  for each flop that it passes. The lockup latches do not invert.
+* The lockup latches are ``DLLx1_ASAP7_75t_R``, open while their clock is
+  low, so each holds the bit of the flop before it for half a cycle. They stand
+  at both ends of each bank chain and where a top segment passes from ``pclk``
+  to ``clk`` flops. A top segment holds its ``pclk`` flops first, so it
+  changes clock at most once.
+* The two stages of a reset or status synchronizer follow each other directly
+  in a chain, so no chain ends on a first stage.
+
+Each bank cuts its flops into four strips of equal count, west to east, and a
+chain runs up the west half of its strip and down the east half, so that it
+starts and ends near the pins. The top cuts its own flops by place into one
+group for each column of two banks and sizes the 32 segments so that every
+chain, with its bank part, has the same length within one flop.
+``scripts/check_scan.tcl`` (``make scan-check``) traces each chain on the
+database and checks the balance, the latches and the synchronizers, and
+``make scan-shift`` shifts a pattern through every chain of the netlist.
+
 MBIST
 -----
 
