@@ -56,11 +56,12 @@ module llc_egress
   logic                    fifo_empty;
   logic                    output_valid;
   logic [ENTRY_WIDTH-1:0]  output_entry;
+  logic [ENTRY_WIDTH-1:0]  load_entry;
+  logic [ENTRY_WIDTH-1:0]  stall_entry;
   logic                    take;
   logic                    output_load;
+  logic                    result_waiting;
   logic                    fifo_read;
-  logic                    bypass;
-  logic                    fifo_write;
 
   // Merge the banks, which drive zeros while their valid is low
   always_comb begin
@@ -88,20 +89,21 @@ module llc_egress
   assign request_pop = merge_valid;
   assign write_entry = {request_addr, request_opcode, merge_result};
 
-  // Feed the output register from the FIFO, or straight from the merge when the FIFO is empty
-  assign take = output_valid && rsp_ready;
-  assign output_load = !output_valid || take;
+  // Write every result into the FIFO at the write pointer. Keep rsp_ready out of the entries'
+  // write enables: it only moves the read pointer and loads the output register, and a result
+  // that goes straight to the output register moves both pointers in the same cycle.
   assign fifo_empty = write_pointer == read_pointer;
-  assign fifo_read = output_load && !fifo_empty;
-  assign bypass = output_load && fifo_empty && merge_valid;
-  assign fifo_write = merge_valid && !bypass;
+  assign result_waiting = !fifo_empty || merge_valid;
+  assign take = output_valid && rsp_ready;
+  assign output_load = !output_valid || rsp_ready;
+  assign fifo_read = output_load && result_waiting;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 4'd0;
       read_pointer <= 4'd0;
     end else begin
-      if (fifo_write) begin
+      if (merge_valid) begin
         write_pointer <= write_pointer + 4'd1;
       end
       if (fifo_read) begin
@@ -111,22 +113,37 @@ module llc_egress
   end
 
   always_ff @(posedge clk) begin
-    if (fifo_write) begin
+    if (merge_valid) begin
       entries[write_pointer[2:0]] <= write_entry;
     end
+  end
+
+  // Load the oldest result, from the FIFO or straight from the merge when the FIFO is empty.
+  // Prepare the register's next value for either level of rsp_ready, so that rsp_ready only
+  // selects between the two at the register.
+  always_comb begin
+    if (!rst_n) begin
+      load_entry = '0;
+    end else if (!fifo_empty) begin
+      load_entry = entries[read_pointer[2:0]];
+    end else if (merge_valid) begin
+      load_entry = write_entry;
+    end else begin
+      load_entry = output_entry;
+    end
+  end
+
+  assign stall_entry = (output_valid && rst_n) ? output_entry : load_entry;
+
+  always_ff @(posedge clk) begin
+    output_entry <= rsp_ready ? load_entry : stall_entry;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       output_valid <= 1'b0;
-      output_entry <= '0;
     end else if (output_load) begin
-      output_valid <= fifo_read || bypass;
-      if (fifo_read) begin
-        output_entry <= entries[read_pointer[2:0]];
-      end else if (bypass) begin
-        output_entry <= write_entry;
-      end
+      output_valid <= result_waiting;
     end
   end
 

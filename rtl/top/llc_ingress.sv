@@ -40,9 +40,7 @@ module llc_ingress
   logic [ENTRY_WIDTH-1:0] spare_entry;
   logic                   head_valid_next;
   logic                   spare_valid_next;
-  logic                   head_from_spare;
-  logic                   head_from_port;
-  logic                   spare_from_port;
+  logic                   head_refill;
   logic [BANK_BITS-1:0]   head_bank;
   logic                   credit_available;
   logic [3:0]             outstanding;
@@ -57,22 +55,18 @@ module llc_ingress
   assign dispatch = head_valid && !bank_busy[head_bank] && credit_available;
 
   // Refill the head from the spare entry, else from the port
+  assign head_refill = dispatch || !head_valid;
+
   always_comb begin
     head_valid_next = head_valid;
     spare_valid_next = spare_valid;
-    head_from_spare = 1'b0;
-    head_from_port = 1'b0;
-    spare_from_port = 1'b0;
-    if (dispatch || !head_valid) begin
+    if (head_refill) begin
       if (spare_valid) begin
-        head_from_spare = 1'b1;
         spare_valid_next = 1'b0;
       end else begin
-        head_from_port = accept;
         head_valid_next = accept;
       end
     end else if (accept) begin
-      spare_from_port = 1'b1;
       spare_valid_next = 1'b1;
     end
   end
@@ -90,13 +84,13 @@ module llc_ingress
     end
   end
 
+  // Capture the port into every free entry, whether or not a request is taken, so that
+  // req_valid reaches only the valid flags. An entry captured without a request stays invalid.
   always_ff @(posedge clk) begin
-    if (head_from_spare) begin
-      head_entry <= spare_entry;
-    end else if (head_from_port) begin
-      head_entry <= port_entry;
+    if (head_refill) begin
+      head_entry <= spare_valid ? spare_entry : port_entry;
     end
-    if (spare_from_port) begin
+    if (!spare_valid) begin
       spare_entry <= port_entry;
     end
   end

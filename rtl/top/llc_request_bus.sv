@@ -33,13 +33,13 @@ module llc_request_bus
     end
   end
 
+  // Copy the head's fields in every cycle, since a bank reads them only with its valid. An
+  // enable from the dispatch decision would fan out to every bit of the bus.
   always_ff @(posedge clk) begin
-    if (dispatch) begin
-      bank_set <= dispatch_addr[BANK_BITS +: SET_BITS];
-      bank_tag <= dispatch_addr[BANK_BITS + SET_BITS +: TAG_WIDTH];
-      bank_pc <= dispatch_pc;
-      bank_opcode <= dispatch_opcode;
-    end
+    bank_set <= dispatch_addr[BANK_BITS +: SET_BITS];
+    bank_tag <= dispatch_addr[BANK_BITS + SET_BITS +: TAG_WIDTH];
+    bank_pc <= dispatch_pc;
+    bank_opcode <= dispatch_opcode;
   end
 
 endmodule

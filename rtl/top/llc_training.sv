@@ -32,9 +32,14 @@ module llc_training
   logic [BANKS-1:0]                  push;
   logic [BANKS-1:0]                  pending;
   logic [BANKS-1:0]                  grant;
-  logic [BANK_BITS-1:0]              last_grant;
-  logic [BANK_BITS-1:0]              candidate;
-  logic [BANK_BITS-1:0]              granted_bank;
+  logic [BANKS-1:0]                  after_last;
+  logic [BANKS-1:0]                  after_pending;
+  logic [BANKS-1:0]                  first_after;
+  logic [BANKS-1:0]                  first_pending;
+  logic                              seen_after;
+  logic                              seen_pending;
+  logic                              seen_grant;
+  logic [BANKS-1:0]                  after_grant;
   logic                              granted;
   logic [ENTRY_WIDTH-1:0]            granted_entry;
 
@@ -47,22 +52,41 @@ module llc_training
     end
   end
 
-  // Pick the next waiting queue after the last one served, at most every second cycle
+  // Pick the next waiting queue after the last one served, at most every second cycle. Keep the
+  // queues after the last one served as a mask, so that the pick is two priority chains and no
+  // rotation.
   always_comb begin
-    grant = '0;
-    granted = 1'b0;
-    granted_bank = last_grant;
-    for (int i = 1; i <= BANKS; i++) begin
-      candidate = last_grant + BANK_BITS'(i);
-      if (!granted && !train_in_valid && pending[candidate]) begin
-        grant[candidate] = 1'b1;
-        granted = 1'b1;
-        granted_bank = candidate;
-      end
+    after_pending = pending & after_last;
+    first_after = '0;
+    first_pending = '0;
+    seen_after = 1'b0;
+    seen_pending = 1'b0;
+    for (int b = 0; b < BANKS; b++) begin
+      first_after[b] = after_pending[b] && !seen_after;
+      first_pending[b] = pending[b] && !seen_pending;
+      seen_after = seen_after || after_pending[b];
+      seen_pending = seen_pending || pending[b];
     end
   end
 
-  assign granted_entry = first_entry[granted_bank];
+  assign granted = |pending && !train_in_valid;
+  assign grant = !granted ? '0 : |after_pending ? first_after : first_pending;
+
+  always_comb begin
+    granted_entry = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      granted_entry = granted_entry | (grant[b] ? first_entry[b] : '0);
+    end
+  end
+
+  // Mark the queues after the one granted
+  always_comb begin
+    seen_grant = 1'b0;
+    for (int b = 0; b < BANKS; b++) begin
+      after_grant[b] = seen_grant;
+      seen_grant = seen_grant || grant[b];
+    end
+  end
 
   // Update each two-entry queue
   always_ff @(posedge clk) begin
@@ -88,15 +112,15 @@ module llc_training
     end
   end
 
-  // Register the broadcast
+  // Register the broadcast, with bank 0 counting as served last after a reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       train_in_valid <= 1'b0;
-      last_grant <= '0;
+      after_last <= {{(BANKS - 1){1'b1}}, 1'b0};
     end else begin
       train_in_valid <= granted;
       if (granted) begin
-        last_grant <= granted_bank;
+        after_last <= after_grant;
       end
     end
   end
