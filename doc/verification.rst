@@ -40,7 +40,8 @@ starts, each measured figure on a line ``FIGURE name value``, a summary of the
 requests, results and flits checked, and ends with ``BENCH PASS`` or
 ``BENCH FAIL``. A watchdog fails a run that is still going after 20,000
 ``clk`` cycles, or 30,000 for ``+test=mbist``, ``+test=reset_main``,
-``+test=reset_tap`` and ``+test=sampler``.
+``+test=reset_tap`` and ``+test=sampler``, or 40,000 for ``+test=optgen``,
+``+test=window`` and ``+test=ways``.
 
 Runs
 ----
@@ -64,8 +65,11 @@ are those that the run printed on the RTL.
      - ``lookups_per_kcycle`` 1000, ``same_bank_lookups_per_kcycle`` 500
    * - ``mbist``
      - IDCODE, BYPASS, scans that pause in Pause-IR and Pause-DR, an unused
-       instruction; MBIST started through the TAP in mid-traffic, done with
-       every fail bit 0, traffic resuming and done held after the run.
+       instruction; an instruction scan from Capture-IR through Exit1-IR to
+       Update-IR with no shift, which must load IDCODE; MBIST started through
+       the TAP in mid-traffic, done with every fail bit 0, traffic resuming
+       and done held after the run; a data scan of MBIST_CONTROL with no
+       shift, which must keep the start bit at 1.
      - ``mbist_cycles`` 5226, from the Update-DR of the start bit to the
        Capture-DR that first reads done
    * - ``hazard``
@@ -93,9 +97,13 @@ are those that the run printed on the RTL.
    * - ``reset_main``
      - ``rst_n`` alone in mid-traffic, with STATUS read and a snapshot
        requested during the reset; a request held through the reset; first
-       insertions after the reset; ``rst_n`` during MBIST.
-     - ``rsp_valid`` low 3 cycles after ``rst_n``; STATUS not ready after 6
-       ``pclk`` cycles; ``req_ready`` 263 cycles after the release
+       insertions after the reset; ``rst_n`` during MBIST; ``rst_n`` with
+       ``scan_mode`` high and a result waiting, where the bypassed
+       synchronizers must let ``rsp_valid`` fall at the first edge that
+       samples ``rst_n`` low.
+     - ``rsp_valid`` low 3 cycles after ``rst_n``, 1 in scan mode; STATUS not
+       ready after 6 ``pclk`` cycles; ``req_ready`` 263 cycles after the
+       release, 261 in scan mode
    * - ``reset_apb``
      - The register map, unmapped addresses, writes to read-only registers,
        INJECT without ARM; ``presetn`` alone in mid-traffic with an injection
@@ -111,8 +119,10 @@ are those that the run printed on the RTL.
      - In every sampled set of every bank, a pattern of random tags that fills
        each occupancy position to 12, so that one reuse a position depends on
        that position alone, run twice to cover odd and even positions; each
-       decision read back through a lookup that uses the trained counter; a
-       main reset with full positions; two decisions from every bank at once.
+       of these decisions read back through a lookup in another bank that uses
+       the trained counter; a main reset with full positions, after which
+       every bank first returns to the line it sampled last, which must find
+       no history; two decisions from every bank at once.
      - none
    * - ``window``
      - Every history entry of both sampled sets of every bank marked and reused
@@ -128,7 +138,18 @@ are those that the run printed on the RTL.
 
 Every run also prints the cycles from the release of ``rst_n`` to
 ``req_ready`` (263) and the unloaded latency from request to result (9
-cycles). The eleven runs take about 19 s together in Verilator.
+cycles). The eleven runs take about 19 s together in Verilator, as the
+sign-off command ran them for the tag bank.
+
+The decision that a reuse depends on alone is read back one at a time. Each
+access of a line that returns to a full position carries a PC signature that
+no other access of the run uses, so its one decision leaves the counter at 3
+or 5, and the lookup that reads it back must insert its line averse or
+friendly. A decision trained into a counter that other decisions share can be
+cancelled by a later one in the other direction, and the totals of the
+counters cannot show a fault that swaps an up for a down. The other reuses of
+the pattern share a few signatures in each set and are checked through the
+totals alone.
 
 Reference model
 ===============
@@ -186,6 +207,115 @@ under test is the instance ``dut.g_bank[0].u_bank``. The report is in
 ``build/signoff/tag_bank/``. On every landing, CI runs both with
 ``--only lock,design,bench``.
 
+Coverage and mutants
+====================
+
+The sign-off command measures coverage and mutants from the same runs, with
+the slice's RTL around the bank at the bank level:
+
+.. code-block:: sh
+
+   signoff run signoff/tag_bank.toml --only lock,design,bench,coverage --out DIR
+   signoff run signoff/tag_bank.toml --only lock,design,bench,mutants -j 4 --out DIR
+
+and the same for ``signoff/llc_slice.toml``. The mutant run takes about 6
+minutes for the bank and 22 minutes for the slice on 4 threads. The figures
+below come from these commands on the final bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants, all modules (bar 26)
+     - Mutants, control (bar 14)
+   * - ``tag_bank``
+     - 98.9% (468 of 473)
+     - 99.0% (189 of 191)
+     - 25 of 30
+     - 17 of 20
+   * - ``llc_slice``
+     - 99.2% (888 of 895)
+     - 99.3% (420 of 423)
+     - 27 of 30
+     - 15 of 20
+
+The bench before these figures caught 15 of the bank's 20 control mutants,
+and the slice's branches stood at 98.6%. Two faults in the sampler escaped it:
+one that swapped an up and a down decision of sampled set 1, which the shared
+signatures of the OPTgen pattern hid, and a history write buffer that wrote
+its row again after a reset. The ``optgen`` run now catches both. The TAP's
+paths from Capture to Exit1 and the bypass of the reset synchronizers in scan
+mode were never taken, and the ``mbist`` and ``reset_main`` runs now take
+them.
+
+No run reaches this code, and no run can:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Code
+     - Reason
+   * - ``mbist_collar.sv``, lines 60 and 61
+     - A fail bit is set only by a macro that returns wrong data. The macro
+       models never fail, and the testbench cannot reach inside the slice.
+   * - ``tag_lookup.sv``, lines 103 to 105
+     - A state bit is corrected only for a syndrome equal to the column of a
+       state bit, which only an injection mask of three bits makes. The
+       interface specification leaves such masks undefined.
+   * - ``llc_mbist_controller.sv``, lines 200 and 201
+     - The default arm of the state machine, which holds only its six
+       defined codes.
+
+These mutants survive at the bank level. None of them changes a port of the
+slice in a run that the specification defines:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Mutant
+     - Change and reason
+   * - 4
+     - A state-bit correction of way 7 (``tag_lookup.sv``), which needs a
+       three-bit injection mask.
+   * - 10
+     - Bit 7 of the age sweep's row inverted. The sweep still writes all 256
+       rows before the bank is ready.
+   * - 19
+     - The March inversion stuck at 0. The data are written and expected
+       alike, so a fault-free macro passes either way.
+   * - 22
+     - The predictor left out of MBIST. It passes with fault-free models, and
+       the sweep after the test writes every counter.
+   * - 26
+     - Bit 124 of a functional tag write set to 1. No logic reads bits
+       [127:117], and the March test writes every row before it reads it.
+   * - 92
+     - Bank ready high during MBIST. The controller ignores it during the
+       test and trusts it only 8 cycles after ``mbist_enable`` falls.
+   * - 99
+     - The reset clear of occupancy position 48 of sampled set 1. After a
+       reset the time counter clears every position but 0 before any range
+       reaches it.
+   * - 105
+     - The predictor sweep active for all 256 rows instead of 128. It writes
+       the same counters again.
+
+The slice's survivors are of the same kinds: a state-bit correction (0), the
+March background (96), the reset clear of one occupancy position (97) and
+the tag write buffer's reset, which the sweep's clear makes one cycle later
+(100). Four are gaps of the bench. Mutant 3 leaves position 24 out of the
+range of entry 1 of a buffered history row in bank 7, and mutant 5 lets a bad
+way 11 outrank way 8 in the oldest-way choice of bank 5, while the ``ways``
+run makes way 1 or 2 the oldest good way. Mutant 93 clears occupancy
+positions of set 1 at set 0's accesses in bank 6, which shows only when set 1
+reuses lines near the window's edge while set 0 runs ahead. Mutant 104 keeps
+the second entry of bank 7's training queue from loading while bank 7 is not
+served, and no run reads back the counter of a decision that waited there.
+
 Models
 ======
 
@@ -205,17 +335,164 @@ finds no error. Both take under two minutes and run outside CI. What each
 model covers and leaves out, its size and what it found are in the Duduk-LLC
 specification, section Models.
 
+Checks beside sign-off
+======================
+
+The sign-off command judges each level by itself and runs the testbench in
+two-state Verilator. Three short checks of the project's own cover what it
+leaves out: a four-state simulation of the resets, timing of the slice flat
+across its banks, and the floorplan and Vt targets that no sign-off check
+measures. Each check prints its steps as it runs, ends with a line that says
+PASS or FAIL, and exits with a non-zero status on a failure and whenever it
+cannot run (a missing tool, file or report section, or a crash). Each has a
+bad input in ``tests/cases/`` on which it must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Check
+     - Command
+     - Bad input, which must fail
+   * - four-state resets
+     - ``OUT=DIR bash scripts/fourstate.sh``
+     - ``fourstate_tap_reset_held.sv``, ``fourstate_link_valid_unknown.sv``
+   * - flat timing
+     - ``CORNER=SS MODE=func sta -no_init -no_splash -exit
+       scripts/flat_timing.tcl``
+     - ``flat_timing_clocks_lost.tcl``
+   * - targets
+     - ``LEVEL=tag_bank DB=FILE openroad -exit scripts/check_targets.tcl``
+     - ``targets_slvt_swap.tcl`` (bank), ``targets_wide_channel.tcl`` (slice)
+
+You give a bad input with ``CASE=tests/cases/NAME``. A Tcl case is sourced
+after the database or the constraints are read. A SystemVerilog case is
+elaborated as a second top beside the four-state testbench and forces a
+signal of it.
+
+Four-state reset simulation
+---------------------------
+
+The testbench ``tb/fourstate/fourstate_tb.sv`` is compiled by Icarus Verilog
+(``-g2012``) with the slice's files from ``design.json``, the macro models in
+``rtl/macros`` and the kit's Verilog model of the ICG cell behind
+``clock_gate``, which the script reads from the platform at run time. Every
+register and memory starts unknown. The testbench runs ``clk`` and ``pclk``,
+holds ``tck`` low for the whole run, and holds every other input at its idle
+value (``link_in_valid`` and ``req_valid`` low, ``rsp_ready`` high). It
+asserts the three resets together, releases them, and then asserts and
+releases ``rst_n``, ``presetn`` and ``trst_n`` one at a time. From the first
+release to the end it samples these signals at every falling edge of ``clk``
+and ``pclk``, and any X or Z bit fails the run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Where
+     - Signals
+   * - slice ports
+     - ``req_ready``, ``rsp_valid``, ``rsp_hit``, ``rsp_victim_valid``,
+       ``link_out_valid``, ``apb_pready``, ``apb_pslverr``, ``tdo``,
+       ``scan_out``
+   * - MBIST status
+     - the TAP's start bit, and the controller's done, running,
+       ``mbist_enable`` and its 56 fail bits ANDed with done
+   * - every bank's ports
+     - ``rsp_valid``, ``train_out_valid``, ``sts_ready``,
+       ``sts_inject_done``, ``mbist_fail``
+
+The slice has no output enable on ``tdo``, which ``trst_n`` clears. The
+controller's fail bits have no reset and are read only together with done,
+so they are checked as the TAP captures them. The run also prints the cycles
+from each release of ``rst_n`` to ``req_ready``. On the RTL it sampled 819
+times with no unknown value, and ``req_ready`` rose 263 cycles after the
+power-on reset and after the main reset alone. With ``trst_n`` never asserted
+(``fourstate_tap_reset_held.sv``), ``tdo`` and the start bit stay unknown,
+which is the fault that the asynchronous clear of the TAP removes.
+
+Flat timing
+-----------
+
+Sign-off times the slice with the bank's Liberty model, so it does not see
+paths from the top's registers into a bank's registers with both clock trees
+in them. ``scripts/flat_timing.tcl`` reads the slice's and the bank's final
+netlists into OpenSTA, links the slice, reads the slice's SPEF and the bank's
+SPEF once for each of the eight copies (``read_spef -path``), and applies the
+mode's constraints ``constraints/llc_slice.MODE.sdc`` with propagated clocks.
+The macros get the same extra derate as in the bank's own constraints,
+because the kit gives them only a typical view. A session takes one corner
+(SS or FF) and one mode, so eight sessions cover the four modes at both
+corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Variable
+     - Default
+   * - ``TOP_NETLIST``, ``BANK_NETLIST``
+     - ``build/llc_slice/6_final.v``, ``build/tag_bank/6_final.v``
+   * - ``TOP_SPEF``, ``BANK_SPEF``
+     - ``build/llc_slice/6_final_CORNER.spef``,
+       ``build/tag_bank/6_final_CORNER.spef``
+   * - ``OUT``
+     - ``build/flat_timing``, which receives ``flat_MODE_CORNER.rpt``
+
+The session fails when a file is missing, when a bank copy does not link to
+its netlist or any cell is a black box, when the report lacks the setup or
+hold summary, a worst path or the parasitic annotation, and when setup or hold
+slack is negative. ``PARASITICS=none`` and ``IDEAL_CLOCKS=1`` let you try the
+script on placed netlists, and the result line then says that the figures are
+not sign-off figures. Nothing is routed yet, so the script has run only on the
+placed netlists with ideal clocks, once without parasitics and once with the
+parasitics that OpenROAD estimates from placement.
+
+Targets
+-------
+
+``scripts/check_targets.tcl`` holds a database to the targets below. Run it
+on each level's final database. Logic cells are every standard cell but well
+taps, fill and decap cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Target
+     - Level
+     - Rule
+   * - utilization
+     - ``tag_bank``
+     - The area of the logic cells, taps and macros over the core area, as
+       the Duduk-LLC specification sizes the bank (section Bank area). It
+       meets the 53% target
+       when it rounds to 53%. The script also prints the cells and taps over
+       the core less the macros, for information only.
+   * - plain channels
+     - ``llc_slice``
+     - Two rows of four banks, and no gap between neighbouring banks of a row
+       wider than 12 um. Each channel is printed with its banks.
+   * - SLVT share
+     - both
+     - At most 32% of the level's logic cells are SLVT, with the Vt read from
+       the cell name. When both levels meet it, the slice with its eight banks
+       meets it too.
+
+``scripts/check_floorplan.tcl`` judges the placed bank's utilization in CI
+with a tolerance of 3 points, as a guard on the floorplan during placement.
+``scripts/check_targets.tcl`` judges the final figure against the target
+itself, and it leaves out fill and decap cells, which a routed database holds.
+
 What is not verified yet
 ========================
 
-* Coverage and mutants. The sign-off command measures both from the same
-  runs (``--only coverage,mutants``), and its report gives the figures and the
-  survivors.
+* The bank's bar for mutants of all modules. It catches 25 of 30 against 26,
+  and its survivors are listed in Coverage and mutants.
 * Gate-level simulation of the synthesized and final netlists, which the
   sign-off command runs once the layout work gives the netlists.
-* The scan shift simulation through every chain and the four-state reset
-  simulation. Both come with the layout work, because the chains are stitched
-  on the placed database.
+* The scan shift simulation through every chain, which comes with the layout
+  work, because the chains are stitched on the placed database.
 * The MBIST fail path. The testbench drives only the slice's ports and cannot
   make a macro model fail, so no run shows a fail bit set. The MBIST
   controller's default state is not reached either.

@@ -54,6 +54,22 @@ module jtag_master (
     move(1'b0);
   endtask
 
+  // Go from Run-Test/Idle through Capture and Exit1 straight to Update and back, with no shift
+  task automatic capture_update(input bit instruction);
+
+    // Select-DR, and Select-IR for an instruction
+    move(1'b1);
+    if (instruction) begin
+      move(1'b1);
+    end
+
+    // Capture, Exit1, Update, Run-Test/Idle
+    move(1'b0);
+    move(1'b1);
+    move(1'b1);
+    move(1'b0);
+  endtask
+
   // Shift an instruction from Run-Test/Idle back to Run-Test/Idle, pausing after pause_after bits when not 0
   task automatic scan_ir(input logic [3:0] instruction, output logic [3:0] captured, input int pause_after = 0);
     bit bit_out;

@@ -57,7 +57,8 @@ module llc_tb;
   localparam logic [PC_WIDTH-1:0] PC_WINDOW_FILLER = 11'h020;
   localparam logic [PC_WIDTH-1:0] PC_WINDOW = 11'h040;
   localparam logic [PC_WIDTH-1:0] PC_DISTANCE = 11'h060;
-  localparam logic [PC_WIDTH-1:0] PC_OPTGEN = 11'h400;
+  localparam logic [PC_WIDTH-1:0] PC_OPTGEN = 11'h040;
+  localparam logic [PC_WIDTH-1:0] PC_OPTGEN_EVEN = 11'h790;
   localparam logic [PC_WIDTH-1:0] PC_BURST = 11'h780;
 
   // Tags by use. Lines of one sampled set differ only in their low bits, so each has its own history row.
@@ -277,6 +278,7 @@ module llc_tb;
   bit      results_stopped = 1'b0;
   bit      results_in_reset = 1'b0;
   longint  main_reset_assert_cycle = 0;
+  int      reset_result_limit = RESET_RESULT_LIMIT;
   longint  main_reset_release_cycle = 0;
   longint  ready_rise_cycle = 0;
   bit      ready_seen = 1'b0;
@@ -297,6 +299,10 @@ module llc_tb;
   // Directed cases
   step_t   steps [$];
   longint  training_base [5];
+
+  // Last sampled line of each bank's OPTgen pattern
+  int                   optgen_last_set [BANKS];
+  logic [TAG_WIDTH-1:0] optgen_last_tag [BANKS];
 
   // Errors and the verdict
 
@@ -536,7 +542,7 @@ module llc_tb;
           results_in_reset = 1'b1;
           if (results_stopped) begin
             fail("rsp_valid rose again during the main reset");
-          end else if (cycle > main_reset_assert_cycle + RESET_RESULT_LIMIT) begin
+          end else if (cycle > main_reset_assert_cycle + reset_result_limit) begin
             fail($sformatf("rsp_valid still high %0d cycles into the main reset", cycle - main_reset_assert_cycle));
           end
         end else if (!results_stopped) begin
@@ -1143,6 +1149,11 @@ module llc_tb;
     tap_expect_idcode("IDCODE instruction");
     tap_check_bypass();
     tap_paused_idcode();
+
+    // Update-IR without a shift loads the captured 4'b0001, which is IDCODE
+    tap_instruction(IR_BYPASS);
+    u_jtag.capture_update(1'b1);
+    tap_expect_idcode("instruction scan without a shift");
     tap_instruction(4'b0101);
     u_jtag.scan_dr(3, 64'h5, data);
     if (data[2:0] !== 3'b010) begin
@@ -1172,7 +1183,12 @@ module llc_tb;
     if (data[0] !== 1'b1) begin
       fail("MBIST done not held after the run");
     end
-    mbist_write_start(1'b0, 1'b1, "after MBIST");
+
+    // Update-DR without a shift writes back the captured start bit, so no test starts
+    tap_instruction(IR_MBIST_CONTROL);
+    u_jtag.capture_update(1'b0);
+    mbist_write_start(1'b0, 1'b1, "after MBIST and a data scan without a shift");
+    apb_expect(REG_STATUS, STATUS_READY, STATUS_READY | STATUS_MBIST_RUNNING, "after the start bit was cleared");
     stop_background();
     check_counts("after MBIST");
   endtask
@@ -1970,6 +1986,36 @@ module llc_tb;
     wait_cycles(400);
     stop_background();
     check_counts("after rst_n during MBIST");
+
+    // Stop taking results so that one waits, then reset with the synchronizers bypassed. rsp_valid must
+    // fall at the first edge that samples rst_n low instead of the third.
+    $display("reset_main: rst_n in scan mode, which bypasses the reset synchronizers");
+    background_on = 1'b1;
+    wait_cycles(100);
+    rsp_ready_percent = 0;
+    wait_cycles(20);
+    @(posedge clk);
+    #(DRIVE_DELAY / 2);
+    scan_mode = 1'b1;
+    reset_result_limit = 1;
+    drive_main_reset(1'b0);
+    wait_cycles(4);
+    if (!results_in_reset) begin
+      fail("no result was waiting when rst_n was asserted in scan mode");
+    end
+    rsp_ready_percent = 80;
+    drive_main_reset(1'b1);
+
+    // Leave scan mode once the synchronizers hold the released reset
+    wait_cycles(4);
+    @(posedge clk);
+    #(DRIVE_DELAY / 2);
+    scan_mode = 1'b0;
+    reset_result_limit = RESET_RESULT_LIMIT;
+    wait_main_ready("rst_n in scan mode");
+    wait_cycles(200);
+    stop_background();
+    check_counts("after rst_n in scan mode");
   endtask
 
   // APB reset alone in mid-traffic, and the register map
@@ -2132,8 +2178,9 @@ module llc_tb;
   localparam int PATTERN_ROUNDS = 5;
   localparam int PATTERN_START = 24;
   localparam int PATTERN_SHIFT = 36;
-  localparam int PATTERN_PCS = 41;
   localparam int PATTERN_BLOCK = 12;
+  localparam int PATTERN_ODD_PCS = (2 * PATTERN_ROUNDS - 1) * PATTERN_LINES / 2;
+  localparam int PATTERN_EVEN_PCS = 4;
 
   // Set 0 pairs neighbours in the cycle, so the later of a pair takes the buffered row. Set 1 pairs each
   // line with one accessed a few steps before it, so that most lines sit in entry 1 and read the macro.
@@ -2193,9 +2240,18 @@ module llc_tb;
   // non-sampled access with a pattern line's tag after each block. Every odd line's decision trains the
   // signature of its previous access, which a probe in another bank reads back 12 accesses later, so
   // that each of these decisions shows on its own in a victim.
+  //
+  // Every odd line's access has a signature that no other access of the run uses, so that its one
+  // decision leaves the counter at 3 or 5. A decision in a shared counter can be undone by a later one
+  // in the other direction, which no probe and no total shows. The last round of odd lines never
+  // returns and takes the first round's signatures again. The even lines share a few signatures a set.
   task automatic optgen_bank(input int bank);
     logic [TAG_WIDTH-1:0] tags [SAMPLED_SETS][PATTERN_SHIFT+1];
     int last_step [SAMPLED_SETS][PATTERN_SHIFT+1];
+    logic [PC_WIDTH-1:0] last_pc [SAMPLED_SETS][PATTERN_SHIFT+1];
+    logic [PC_WIDTH-1:0] pc;
+    int odd_sent [SAMPLED_SETS];
+    int even_sent [SAMPLED_SETS];
     int rows [$];
     int order [$];
     int step [SAMPLED_SETS];
@@ -2214,6 +2270,8 @@ module llc_tb;
       shuffled_rows(rows);
       pattern_lines(k == 0, rows, tags[k]);
       step[k] = 0;
+      odd_sent[k] = 0;
+      even_sent[k] = 0;
       for (int j = 0; j <= PATTERN_SHIFT; j++) begin
         last_step[k][j] = -1;
       end
@@ -2228,14 +2286,26 @@ module llc_tb;
             set = k * (SETS / SAMPLED_SETS);
             line = order[step[k]];
             if (line < PATTERN_LINES && line % 2 == 1 && last_step[k][line] >= 0) begin
-              readout_pc.push_back(pattern_pc(bank, k, last_step[k][line]));
+              readout_pc.push_back(last_pc[k][line]);
               readout_due.push_back(sent + 12);
             end
 
+            // Take the next signature of the line's kind
+            if (line < PATTERN_LINES && line % 2 == 1) begin
+              pc = PC_OPTGEN + PC_WIDTH'((2 * bank + k) * PATTERN_ODD_PCS + odd_sent[k] % PATTERN_ODD_PCS);
+              odd_sent[k]++;
+            end else begin
+              pc = PC_OPTGEN_EVEN + PC_WIDTH'((2 * bank + k) * PATTERN_EVEN_PCS + even_sent[k] % PATTERN_EVEN_PCS);
+              even_sent[k]++;
+            end
+
             // Mix in READ_UNIQUE, which samples as READ_SHARED does
-            send(bank, set, tags[k][line], pattern_pc(bank, k, step[k]),
-                 step[k] % 7 == 3 ? OP_READ_UNIQUE : OP_READ_SHARED, sent == 0 ? 8 : readout_sent ? 1 : 2);
+            send(bank, set, tags[k][line], pc, step[k] % 7 == 3 ? OP_READ_UNIQUE : OP_READ_SHARED,
+                 sent == 0 ? 8 : readout_sent ? 1 : 2);
             last_step[k][line] = step[k];
+            last_pc[k][line] = pc;
+            optgen_last_set[bank] = k;
+            optgen_last_tag[bank] = tags[k][line];
             step[k]++;
           end else if (k == SAMPLED_SETS) begin
             send(bank, SET_UNSAMPLED, tags[0][line], PC_NEUTRAL, OP_READ_SHARED, readout_sent ? 1 : 2);
@@ -2261,10 +2331,6 @@ module llc_tb;
       end
     end
   endtask
-
-  function automatic logic [PC_WIDTH-1:0] pattern_pc(input int bank, input int k, input int step);
-    return PC_OPTGEN + PC_WIDTH'((2 * bank + k) * PATTERN_PCS + step % PATTERN_PCS);
-  endfunction
 
   // Two decisions of every bank in 16 cycles, so that each queue holds two, then the counters they trained
   task automatic optgen_queue_burst();
@@ -2345,6 +2411,7 @@ module llc_tb;
       end
     end
     $display("optgen: main reset with full positions, then a reuse over position 0 in every sampled set");
+    $display("optgen: each bank starts again with the line it sampled last, which must find no history");
     drive_main_reset(1'b0);
     wait_cycles(20);
     drive_main_reset(1'b1);
@@ -2354,8 +2421,9 @@ module llc_tb;
     for (int i = 0; i < 2; i++) begin
       for (int b = 0; b < BANKS; b++) begin
         for (int k = 0; k < SAMPLED_SETS; k++) begin
+          // Start with the line whose row the history buffer held at the reset, in its own set
           if (i == 0) begin
-            tags[b][k] = tag_in_row(rows[0]);
+            tags[b][k] = k == optgen_last_set[b] ? optgen_last_tag[b] : tag_in_row(rows[0]);
           end
           send(b, k * (SETS / SAMPLED_SETS), tags[b][k], PC_SCRATCH, OP_READ_SHARED);
         end
