@@ -782,7 +782,7 @@ the supply.
 The clock enters at the middle of the south edge, rises through the central
 channel to the spine and spreads as an H-tree along the spine: from the centre
 (x = 345) to junctions at x = 172.6 and x = 517.4, then to each bank's clock pin
-at the middle of its spine edge (x = 86.4, 258.8, 431.2 and 603.6), about
+at the middle of its spine edge (x = 86.5, 258.8, 431.2 and 603.6), about
 258.6 um from the centre for every bank. The top's tree is balanced to the
 arrival at the banks' registers (the bank pin plus the insertion delay in the
 bank's timing model), not to the bank pins, so that short top-to-bank paths
@@ -962,8 +962,8 @@ every bank's supply pins at their middle (see Power grid).
 
 The banks fix the width, and a 2:1 outline then leaves about 85 um of height
 beyond the two bank rows. The spine, the south strip and the north strip hold
-logic and are not plain channels. The top's own cells (16,374 cells in
-2,527 um2, placed in R09) need a small part of them, which leaves the spine's lower layers to the
+logic and are not plain channels. The top's own cells (16,126 cells in
+2,556 um2, placed in R09) need a small part of them, which leaves the spine's lower layers to the
 request bus, the training broadcast and the escape of 192 pins from each of
 eight banks.
 

@@ -102,12 +102,12 @@ tree, so hold and DRC have no figure yet.
      -
      - r08_mutants.rst
    * - R09
-     - llc_slice
+     - llc_slice, egress restructure
      - placement
-     - -31.2
-     - -12,028
+     - -15.4
+     - -46.8
      -
-     - 0
      -
-     - 2,527 of its own
+     -
+     -
      - r09_top_channels.rst
