@@ -13,6 +13,7 @@ export TMPDIR ?= /tmp
 export QT_QPA_PLATFORM ?= offscreen
 
 YOSYS ?= yosys
+KLAYOUT ?= klayout
 OPENROAD ?= openroad -no_init -no_splash -threads $(THREADS) -exit
 
 BANK := $(BUILD)/tag_bank
@@ -25,6 +26,10 @@ TOP_RTL = $(COMMON_RTL) $(sort $(wildcard $(RTL)/top/*.sv))
 BANK_SDC = constraints/tag_bank.sdc $(wildcard constraints/tag_bank.*.sdc)
 TOP_SDC = constraints/llc_slice.sdc $(wildcard constraints/llc_slice.*.sdc)
 BANK_VIEWS = $(BANK)/tag_bank.lef $(BANK)/tag_bank_SS.lib $(BANK)/tag_bank_TT.lib $(BANK)/tag_bank_FF.lib
+CORNERS = SS TT FF
+BANK_SPEF = $(foreach corner,$(CORNERS),$(BANK)/6_final_$(corner).spef)
+BANK_HANDOFF = $(addprefix $(BANK)/views/,tag_bank.gds tag_bank.lef tag_bank.v tag_bank.sdc) \
+  $(foreach corner,$(CORNERS),$(BANK)/views/tag_bank_$(corner).lib $(BANK)/views/tag_bank_$(corner).spef)
 
 # Rewrite a stamp only when the content of its inputs changed, so that a stage reruns after a real change only
 define refresh
@@ -38,6 +43,7 @@ TOP_RUN = LEVEL=llc_slice OUT=$(TOP) THREADS=$(THREADS) BANK_VIEWS=$(BANK)
 
 .PHONY: all flow bank top model FORCE
 .PHONY: bank-synth bank-floorplan bank-pdn bank-global-place bank-place bank-congestion bank-scan bank-abstract
+.PHONY: bank-cts bank-route bank-final bank-views
 .PHONY: top-synth top-floorplan top-pdn top-ir top-global-place top-place top-congestion top-scan ci-place
 
 all: flow
@@ -60,6 +66,10 @@ bank-global-place: $(BANK)/4_1_global_place.odb
 bank-place: $(BANK)/4_place.odb $(BANK)/4_place_timing.rpt
 bank-congestion: $(BANK)/4_place_congestion.log
 bank-scan: $(BANK)/4_2_scan.odb
+bank-cts: $(BANK)/5_cts.odb
+bank-route: $(BANK)/6_2_route.odb
+bank-final: $(BANK)/6_final.odb $(BANK)/6_final.gds
+bank-views: $(BANK_HANDOFF)
 bank-abstract: $(BANK_VIEWS)
 
 # CI runs the bank through global placement
@@ -124,6 +134,62 @@ $(BANK_VIEWS) &: $(BANK)/abstract.stamp
 	for corner in SS TT FF; do \
 	  $(BANK_RUN) CORNER=$$corner $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(BANK)/5_abstract_$$corner.log || exit 1; \
 	done
+
+# Bank clock tree, routing, final database, GDS and hand-off views
+BANK_STAGE = flow/settings.tcl flow/tag_bank.corners.tcl
+
+$(BANK)/cts.stamp: $(BANK)/4_2_scan.odb FORCE
+	$(call refresh,$< $(BANK_STAGE) flow/tag_bank.cts.tcl $(BANK_SDC))
+
+$(BANK)/5_cts.odb: $(BANK)/cts.stamp
+	$(BANK_RUN) $(OPENROAD) flow/tag_bank.cts.tcl 2>&1 | tee $(BANK)/5_cts.log
+
+$(BANK)/global_route.stamp: $(BANK)/5_cts.odb FORCE
+	$(call refresh,$< $(BANK_STAGE) flow/tag_bank.global_route.tcl $(BANK_SDC))
+
+$(BANK)/6_1_global_route.odb: $(BANK)/global_route.stamp
+	$(BANK_RUN) $(OPENROAD) flow/tag_bank.global_route.tcl 2>&1 | tee $(BANK)/6_1_global_route.log
+
+$(BANK)/detail_route.stamp: $(BANK)/6_1_global_route.odb FORCE
+	$(call refresh,$< flow/settings.tcl flow/tag_bank.detail_route.tcl)
+
+$(BANK)/6_2_route.odb: $(BANK)/detail_route.stamp
+	$(BANK_RUN) $(OPENROAD) flow/tag_bank.detail_route.tcl 2>&1 | tee $(BANK)/6_2_route.log
+	@grep -E "Number of violations" $(BANK)/6_2_route.log | tail -1
+
+$(BANK)/final.stamp: $(BANK)/6_2_route.odb FORCE
+	$(call refresh,$< $(BANK_STAGE) flow/tag_bank.final.tcl $(BANK_SDC))
+
+$(BANK)/6_final.odb $(BANK)/6_final.def $(BANK)/6_final.v $(BANK)/6_final.sdc $(BANK_SPEF) &: $(BANK)/final.stamp
+	$(BANK_RUN) $(OPENROAD) flow/tag_bank.final.tcl 2>&1 | tee $(BANK)/6_final.log
+
+# Stream the bank with the kit's cell layouts. The kit has no layout for its SRAMs, which stay empty.
+PLATFORM = $(FLOW_HOME)/platforms/asap7
+BANK_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(PLATFORM)/lef/$(macro).lef)
+CELL_GDS = $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds
+
+$(BANK)/gds.stamp: $(BANK)/6_final.def FORCE
+	$(call refresh,$< flow/stream.py)
+
+$(BANK)/6_final.gds: $(BANK)/gds.stamp
+	$(KLAYOUT) -zz -rd design_name=tag_bank -rd in_def=$(BANK)/6_final.def -rd out_file=$@ \
+	  -rd lefs="$(BANK_LEFS)" -rd cell_gds="$(CELL_GDS)" -rd allow_empty_cells="fake.*" \
+	  -r flow/stream.py 2>&1 | tee $(BANK)/6_final_gds.log
+
+# Hand-off views, each corner's timing model in a session of its own
+$(BANK)/views.stamp: $(BANK)/6_final.odb FORCE
+	$(call refresh,$< $(BANK_SPEF) flow/settings.tcl flow/views.tcl constraints/tag_bank.abstract.sdc constraints/tag_bank.sdc)
+
+$(BANK_HANDOFF) &: $(BANK)/views.stamp $(BANK)/6_final.gds
+	for corner in $(CORNERS); do \
+	  $(BANK_RUN) CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(BANK)/6_views_$$corner.log || exit 1; \
+	  cp $(BANK)/6_final_$$corner.spef $(BANK)/views/tag_bank_$$corner.spef; \
+	done
+	cp $(BANK)/6_final.gds $(BANK)/views/tag_bank.gds
+	cp $(BANK)/6_final.v $(BANK)/views/tag_bank.v
+	cp $(BANK)/6_final.sdc $(BANK)/views/tag_bank.sdc
 
 # Slice stages
 top-synth: $(TOP)/1_synth.v
@@ -190,6 +256,49 @@ $(TOP)/scan.stamp: $(TOP)/4_place.odb $(BANK)/4_2_scan.odb FORCE
 
 $(TOP)/4_2_scan.odb $(TOP)/scan_chains.txt &: $(TOP)/scan.stamp
 	$(TOP_RUN) $(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(TOP)/4_2_scan.log
+
+# Slice clock trees, routing, final views and GDS
+.PHONY: top-cts top-route top-final top-gds
+top-cts: $(TOP)/4_3_cts.odb
+top-route: $(TOP)/5_2_route.odb
+top-final: $(TOP)/6_final.odb
+top-gds: $(TOP)/6_final.gds
+
+TOP_STAGE = flow/settings.tcl flow/llc_slice.corners.tcl
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# The tree is balanced to the insertion delay in the bank's timing model, so it is built again
+# whenever the bank's views change
+$(TOP)/cts.stamp: $(TOP)/4_2_scan.odb $(BANK_VIEWS) FORCE
+	$(call refresh,$< $(BANK_VIEWS) $(TOP_STAGE) flow/llc_slice.cts.tcl $(TOP_SDC))
+
+$(TOP)/4_3_cts.odb: $(TOP)/cts.stamp
+	$(TOP_RUN) $(OPENROAD) flow/llc_slice.cts.tcl 2>&1 | tee $(TOP)/4_3_cts.log
+
+$(TOP)/global_route.stamp: $(TOP)/4_3_cts.odb FORCE
+	$(call refresh,$< $(BANK_VIEWS) $(TOP_STAGE) flow/llc_slice.global_route.tcl $(TOP_SDC))
+
+$(TOP)/5_1_global_route.odb: $(TOP)/global_route.stamp
+	$(TOP_RUN) $(OPENROAD) flow/llc_slice.global_route.tcl 2>&1 | tee $(TOP)/5_1_global_route.log
+
+$(TOP)/detail_route.stamp: $(TOP)/5_1_global_route.odb FORCE
+	$(call refresh,$< $(TOP)/5_1_global_route_timing.rpt flow/settings.tcl flow/llc_slice.detail_route.tcl)
+
+$(TOP)/5_2_route.odb: $(TOP)/detail_route.stamp
+	$(TOP_RUN) $(OPENROAD) flow/llc_slice.detail_route.tcl 2>&1 | tee $(TOP)/5_2_route.log
+
+$(TOP)/final.stamp: $(TOP)/5_2_route.odb FORCE
+	$(call refresh,$< $(BANK_VIEWS) $(TOP_STAGE) flow/llc_slice.final.tcl $(TOP_SDC))
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final_SS.spef $(TOP)/6_final_FF.spef &: $(TOP)/final.stamp
+	$(TOP_RUN) $(OPENROAD) flow/llc_slice.final.tcl 2>&1 | tee $(TOP)/6_final.log
+
+# Stream the slice with the cells' GDS and the bank's own GDS merged in
+$(TOP)/gds.stamp: $(TOP)/6_final.def $(BANK)/6_final.gds FORCE
+	$(call refresh,$< $(BANK)/tag_bank.lef $(BANK)/6_final.gds flow/llc_slice.gds.py)
+
+$(TOP)/6_final.gds: $(TOP)/gds.stamp
+	OUT=$(TOP) BANK_VIEWS=$(BANK) BANK_GDS=$(BANK)/6_final.gds $(KLAYOUT_PYTHON) flow/llc_slice.gds.py 2>&1 | tee $(TOP)/6_final_gds.log
 
 # Scan checks: chain balance, lockup latches and synchronizers on the stitched databases, each
 # seen to fail on a bad stitch, then a shift simulation through every chain

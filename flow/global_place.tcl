@@ -124,6 +124,14 @@ check_power_grid -net VSS
 # Place for timing and routability
 step "Placing globally"
 global_placement -timing_driven -routability_driven -density 0.65
+
+# Lift the floorplan's density caps, which only global placement reads as such: the legaliser
+# takes any placement blockage for a hard one. A hard blockage reads a density of 0 and stays.
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 write_db $out/4_1_global_place.odb
 
 # Report timing at the slow corner

@@ -135,6 +135,17 @@ spread_pins $outputs [expr {$middle + 2}] [expr {$die_width - $margin - 2}]
 # Scan flip-flops
 swap_scan_flops
 
+# Cap the density of each tag column. Over a tag macro only M5 is free, so the column's own
+# wiring and every net that leaves it must run through the column and out of its mouth. A full
+# column also draws in logic that joins both columns, which is then wired across the macros.
+set column_density 40
+foreach {west east} $tags {
+  set west_box [[$block findInst $west] getBBox]
+  set east_box [[$block findInst $east] getBBox]
+  set blockage [odb::dbBlockage_create $block [$west_box xMax] [$west_box yMin] [$east_box xMin] [$core yMax]]
+  $blockage setMaxDensity $column_density
+}
+
 # Save the floorplan
 report_design_area
 write_db $out/2_floorplan.odb

@@ -228,6 +228,11 @@ set layer_settings 0
 set layer_ok 1
 set layer_map "tag_bank M5 llc_slice M7"
 foreach script [glob flow/*.tcl] {
+  # Skip the other level's own scripts, which are named after it
+  set other [expr {$level eq "tag_bank" ? "llc_slice" : "tag_bank"}]
+  if {[string match "$other.*" [file tail $script]]} {
+    continue
+  }
   set text [read [open $script]]
   foreach line [split $text "\n"] {
     if {![regexp {^\s*set_routing_layers\s.*-signal\s+M2-(\S+)} $line -> upper]} {
