@@ -40,8 +40,8 @@ starts, each measured figure on a line ``FIGURE name value``, a summary of the
 requests, results and flits checked, and ends with ``BENCH PASS`` or
 ``BENCH FAIL``. A watchdog fails a run that is still going after 20,000
 ``clk`` cycles, or 30,000 for ``+test=mbist``, ``+test=reset_main``,
-``+test=reset_tap`` and ``+test=sampler``, or 40,000 for ``+test=optgen``,
-``+test=window`` and ``+test=ways``.
+``+test=reset_tap`` and ``+test=sampler``, 40,000 for ``+test=optgen`` and
+``+test=window``, or 100,000 for ``+test=ways``.
 
 Runs
 ----
@@ -118,11 +118,16 @@ are those that the run printed on the RTL.
    * - ``optgen``
      - In every sampled set of every bank, a pattern of random tags that fills
        each occupancy position to 12, so that one reuse a position depends on
-       that position alone, run twice to cover odd and even positions; each
+       that position alone, run twice to cover odd and even positions; in
+       sampled set 0 every such reuse takes the buffered history row; each
        of these decisions read back through a lookup in another bank that uses
        the trained counter; a main reset with full positions, after which
        every bank first returns to the line it sampled last, which must find
-       no history; two decisions from every bank at once.
+       no history; in turn for every bank, two decisions 2 cycles apart while
+       the other seven banks' decisions wait, so that the second waits in the
+       second entry of its queue, each read back in its bank; in every bank, a
+       full position of each sampled set that must stay full while the other
+       set makes a period of accesses.
      - none
    * - ``window``
      - Every history entry of both sampled sets of every bank marked and reused
@@ -131,15 +136,21 @@ are those that the run printed on the RTL.
        window flags must be clear.
      - none
    * - ``ways``
-     - In every bank, each way in turn made bad while it is the oldest, with a
-       corrected error in another way; the victim must be the next-oldest good
-       way.
+     - In every bank, each way in turn made bad at age 7, through an
+       injection on its allocation or on its flush, while each other way in
+       turn is the oldest good way, 1,056 victims in all; a corrected error in
+       a third way at the start of each turn; the victim must be the oldest
+       good way.
      - none
 
 Every run also prints the cycles from the release of ``rst_n`` to
 ``req_ready`` (263) and the unloaded latency from request to result (9
-cycles). The eleven runs take about 19 s together in Verilator, as the
-sign-off command ran them for the tag bank.
+cycles). The eleven runs took 30 s together in Verilator when the sign-off
+command last ran them for the tag bank, on a machine busy with other jobs,
+and about 11 s of it each went to the ``ways`` and ``window`` runs. The runs
+that did not change took 25% longer there than in the run before, which took
+16 s for the bench before the last change, so the bench takes about 24 s on
+a quiet machine.
 
 The decision that a reuse depends on alone is read back one at a time. Each
 access of a line that returns to a full position carries a PC signature that
@@ -218,8 +229,8 @@ the slice's RTL around the bank at the bank level:
    signoff run signoff/tag_bank.toml --only lock,design,bench,coverage --out DIR
    signoff run signoff/tag_bank.toml --only lock,design,bench,mutants -j 4 --out DIR
 
-and the same for ``signoff/llc_slice.toml``. The mutant run takes about 6
-minutes for the bank and 22 minutes for the slice on 4 threads. The figures
+and the same for ``signoff/llc_slice.toml``. The mutant run takes about 7
+minutes for the bank and 20 minutes for the slice on 4 threads. The figures
 below come from these commands on the final bench.
 
 .. list-table::
@@ -238,10 +249,21 @@ below come from these commands on the final bench.
    * - ``llc_slice``
      - 99.2% (888 of 895)
      - 99.3% (420 of 423)
-     - 27 of 30
-     - 15 of 20
+     - 29 of 30
+     - 16 of 20
 
-The bench before these figures caught 15 of the bank's 20 control mutants,
+The bench before these figures caught 27 of the slice's 30 mutants and 15 of
+its 20 control mutants. Three of its survivors were gaps that the runs now
+close. Mutant 3 left position 24 out of the range of entry 1 of a buffered
+history row in bank 7. The OPTgen pattern split a pair of sampled set 0
+across two blocks at every twelfth position, so that the later line read the
+macro instead of the buffered row. Mutant 5 let a bad way 11 outrank way 8 in
+the oldest-way choice of bank 5, while the ``ways`` run made only ways 1 and 2
+the oldest good way. Mutant 104 kept the second entry of bank 7's training
+queue from loading, and no bank ever decided twice while the broadcast still
+served other banks.
+
+An earlier bench caught 15 of the bank's 20 control mutants,
 and the slice's branches stood at 98.6%. Two faults in the sampler escaped it:
 one that swapped an up and a down decision of sampled set 1, which the shared
 signatures of the OPTgen pattern hid, and a history write buffer that wrote
@@ -307,14 +329,27 @@ slice in a run that the specification defines:
 The slice's survivors are of the same kinds: a state-bit correction (0), the
 March background (96), the reset clear of one occupancy position (97) and
 the tag write buffer's reset, which the sweep's clear makes one cycle later
-(100). Four are gaps of the bench. Mutant 3 leaves position 24 out of the
-range of entry 1 of a buffered history row in bank 7, and mutant 5 lets a bad
-way 11 outrank way 8 in the oldest-way choice of bank 5, while the ``ways``
-run makes way 1 or 2 the oldest good way. Mutant 93 clears occupancy
-positions of set 1 at set 0's accesses in bank 6, which shows only when set 1
-reuses lines near the window's edge while set 0 runs ahead. Mutant 104 keeps
-the second entry of bank 7's training queue from loading while bank 7 is not
-served, and no run reads back the counter of a decision that waited there.
+(100). One is a gap of the bench. Mutant 93 clears occupancy position ``i``
+of sampled set 1 in bank 6 whenever any access of the bank moves a time
+counter to ``i``, so set 0's accesses clear it ahead of set 1's own counter.
+It shows only in a reuse of set 1 that rests on position ``i`` alone after
+set 0's counter has passed it. The ``optgen`` run checks this for one
+position of each sampled set of every bank. In the OPTgen pattern a position
+is tested within a few accesses of becoming full, so the other set's counter
+never passes it in between, and a lag between the two counters reaches at
+most 9 of the 96 positions. A pattern that keeps each position full while
+the other set passes it would catch the fault at every position.
+
+Run a test with ``+trace_decisions`` added, and the reference model prints,
+for every decision inside the window, the entry that matched, whether the row
+came from the history write buffer, the range and the full positions in it.
+A decision that rests on one full position checks that position's bit of the
+range in the start and the end thermometer of that entry. In the
+``optgen`` run, in every bank, such decisions reach all 96 positions of
+entry 1 of a buffered row, about half of the positions of each entry of a row
+read from the macro, and no position of entry 0 of a buffered row, because
+the later line of a pair always sits in entry 1. A fault of those ranges can
+therefore survive.
 
 Models
 ======
@@ -491,8 +526,13 @@ What is not verified yet
   and its survivors are listed in Coverage and mutants.
 * Gate-level simulation of the synthesized and final netlists, which the
   sign-off command runs once the layout work gives the netlists.
-* The scan shift simulation through every chain, which comes with the layout
-  work, because the chains are stitched on the placed database.
+* The scan shift simulation on the routed netlists. ``make scan-shift`` runs
+  it on the stitched, placed netlists of both levels, because neither level
+  is routed yet.
+* A fault that clears one occupancy position of a sampled set at the other
+  set's accesses (a surviving slice mutant), and the range of entry 0 of a
+  buffered history row, which no decision that rests on one full position
+  reaches.
 * The MBIST fail path. The testbench drives only the slice's ports and cannot
   make a macro model fail, so no run shows a fail bit set. The MBIST
   controller's default state is not reached either.

@@ -84,12 +84,17 @@ module llc_reference;
   longint    up_count;
   longint    down_count;
 
+  // Row of each bank's last sampled access, which the history write buffer holds
+  int        buffered_row [BANKS];
+  bit        trace_decisions;
+
   // Unloaded accept-to-result latency, the smallest seen
   longint    latency;
   int        largest_candidates;
   longint    requests;
 
   initial begin
+    trace_decisions = $test$plusargs("trace_decisions");
     latency = 0;
     largest_candidates = 1;
     requests = 0;
@@ -105,6 +110,9 @@ module llc_reference;
   // Clear sweep after a main reset or an MBIST run
   function automatic void reset_arrays();
     sets.delete();
+    for (int b = 0; b < BANKS; b++) begin
+      buffered_row[b] = -1;
+    end
     updates.delete();
     broadcast_free = 0;
     for (int i = 0; i < PREDICTOR_ENTRIES; i++) begin
@@ -508,6 +516,22 @@ module llc_reference;
     end
   endfunction
 
+  // Print a decision's entry, row source and range, and the full positions in the range. A decision with one full
+  // position checks that position's bit of the range.
+  function automatic void trace_range(input int bank, input int k, input int entry, input bit buffered,
+                                      input int unsigned stamp, input int unsigned now);
+    int full = 0;
+    int last_full = -1;
+    for (int unsigned t = stamp; t < now; t++) begin
+      if (occupancy[bank][k][t % WINDOW] >= WAYS) begin
+        full++;
+        last_full = int'(t % WINDOW);
+      end
+    end
+    $display("decision: bank %0d set %0d entry %0d %s row, range %0d to %0d, %0d full positions, last %0d", bank, k,
+             entry, buffered ? "buffered" : "macro", stamp % WINDOW, now % WINDOW, full, last_full);
+  endfunction
+
   // OPTgen step of one sampled access
   function automatic void sample(input int bank, input int k, input logic [TAG_WIDTH-1:0] tag,
                                  input logic [PC_WIDTH-1:0] pc, input longint first, input longint last);
@@ -531,6 +555,9 @@ module llc_reference;
       int unsigned stamp = history_stamp[bank][row][match];
       bit opt_hit = 1'b0;
       if (in_window[match] && now - stamp < WINDOW) begin
+        if (trace_decisions) begin
+          trace_range(bank, k, match, buffered_row[bank] == row, stamp, now);
+        end
         opt_hit = 1'b1;
         for (int unsigned t = stamp; t < now; t++) begin
           if (occupancy[bank][k][t % WINDOW] >= WAYS) begin
@@ -570,6 +597,7 @@ module llc_reference;
     history_pc[bank][row][entry] = pc;
     history_stamp[bank][row][entry] = now;
     sample_time[bank][k] = now + 1;
+    buffered_row[bank] = row;
   endfunction
 
   // Check one result against every candidate state of its set; 1 when one matches

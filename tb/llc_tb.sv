@@ -59,7 +59,8 @@ module llc_tb;
   localparam logic [PC_WIDTH-1:0] PC_DISTANCE = 11'h060;
   localparam logic [PC_WIDTH-1:0] PC_OPTGEN = 11'h040;
   localparam logic [PC_WIDTH-1:0] PC_OPTGEN_EVEN = 11'h790;
-  localparam logic [PC_WIDTH-1:0] PC_BURST = 11'h780;
+  localparam logic [PC_WIDTH-1:0] PC_QUEUE = 11'h700;
+  localparam logic [PC_WIDTH-1:0] PC_OTHER_SET = 11'h7D0;
 
   // Tags by use. Lines of one sampled set differ only in their low bits, so each has its own history row.
   localparam logic [TAG_WIDTH-1:0] TAG_SAMPLED = 29'h0400_0000;
@@ -2162,6 +2163,23 @@ module llc_tb;
     return tag;
   endfunction
 
+  // Random tag in a history row of sampled set k whose stored hash matches neither entry of the row, so that its
+  // first access is no reuse
+  function automatic logic [TAG_WIDTH-1:0] unused_tag_in_row(input int bank, input int k, input int row);
+    int absolute = k * u_reference.rows_per_set() + row;
+    logic [TAG_WIDTH-1:0] tag;
+    bit used;
+    do begin
+      tag = tag_in_row(row);
+      used = 1'b0;
+      for (int e = 0; e < 2; e++) begin
+        used = used || (u_reference.history_valid[bank][absolute][e] &&
+                        u_reference.history_hash[bank][absolute][e] == u_reference.history_tag_hash(tag));
+      end
+    end while (used);
+    return tag;
+  endfunction
+
   // Distinct history rows of one sampled set in random order
   function automatic void shuffled_rows(output int rows [$]);
     rows.delete();
@@ -2236,6 +2254,13 @@ module llc_tb;
     end
   endfunction
 
+  // Keep the second line of a set 0 pair in the block of the first, so that it always takes the buffered row,
+  // also once the shift line has moved the pairs across the block boundaries
+  function automatic bit pair_open(input int k, input int step, input int order [$]);
+    return k == 0 && step > 0 && step < order.size() && order[step] < PATTERN_LINES && order[step] % 2 == 1 &&
+           order[step - 1] == order[step] - 1;
+  endfunction
+
   // Run the pattern in both sampled sets of a bank, in blocks of 12 accesses every 2 cycles, with a
   // non-sampled access with a pattern line's tag after each block. Every odd line's decision trains the
   // signature of its previous access, which a probe in another bank reads back 12 accesses later, so
@@ -2279,7 +2304,7 @@ module llc_tb;
     pattern_order(order);
     while (step[0] < order.size() || step[1] < order.size() || readout_pc.size() > 0) begin
       for (int k = 0; k <= SAMPLED_SETS; k++) begin
-        for (int i = 0; i < (k < SAMPLED_SETS ? PATTERN_BLOCK : 1); i++) begin
+        for (int i = 0; i < (k < SAMPLED_SETS ? PATTERN_BLOCK : 1) || pair_open(k, step[k], order); i++) begin
 
           // Send the next access of set k, or after each block a non-sampled one
           if (k < SAMPLED_SETS && step[k] < order.size()) begin
@@ -2332,55 +2357,142 @@ module llc_tb;
     end
   endtask
 
-  // Two decisions of every bank in 16 cycles, so that each queue holds two, then the counters they trained
+  // Queue entries of every bank. In order o the seven other banks decide in the cycles before bank o decides
+  // twice, 2 cycles apart, so that the broadcast still serves the others when bank o's second decision arrives
+  // and it waits in the second entry of the queue. Each decision trains its own signature down, and every
+  // counter is then read back in the bank that decided it.
   task automatic optgen_queue_burst();
-    logic [TAG_WIDTH-1:0] lines [2][BANKS];
+    logic [TAG_WIDTH-1:0] lines [BANKS][BANKS][2];
+    logic [TAG_WIDTH-1:0] queue_fillers [BANKS][WINDOW];
     int rows [$];
-    int probe_marks [2][BANKS];
-    int check_marks [2][BANKS];
-    logic [TAG_WIDTH-1:0] probe_tags [2][BANKS];
+    int probe_marks [BANKS][BANKS][2];
+    int check_marks [BANKS][BANKS][2];
+    logic [TAG_WIDTH-1:0] probe_tags [BANKS][BANKS][2];
+    int bank;
     observation_t seen;
 
-    $display("optgen: two decisions of every bank at once, each trained down");
-    shuffled_rows(rows);
+    $display("optgen: every bank deciding twice while the other seven wait, each decision trained down");
     for (int b = 0; b < BANKS; b++) begin
-      lines[0][b] = tag_in_row(rows[0]);
-      lines[1][b] = tag_in_row(rows[1]);
+      shuffled_rows(rows);
+      for (int o = 0; o < BANKS; o++) begin
+        for (int i = 0; i < 2; i++) begin
+          lines[o][b][i] = unused_tag_in_row(b, 0, rows[2 * o + i]);
+        end
+      end
+      for (int j = 0; j < WINDOW; j++) begin
+        queue_fillers[b][j] = unused_tag_in_row(b, 0, rows[2 * BANKS + j % (u_reference.rows_per_set() -
+                                                                            2 * BANKS)]);
+      end
       fill_set(b, SET_PROBE);
     end
-    for (int i = 0; i < 2; i++) begin
+    for (int o = 0; o < BANKS; o++) begin
       for (int b = 0; b < BANKS; b++) begin
-        send(b, SET_SAMPLED_0, lines[i][b], PC_BURST + PC_WIDTH'(BANKS * i + b), OP_READ_SHARED);
+        for (int i = 0; i < (b == o ? 2 : 1); i++) begin
+          send(b, SET_SAMPLED_0, lines[o][b][i], queue_pc(o, i, b), OP_READ_SHARED);
+        end
       end
     end
 
-    // Return after exactly a window of accesses: an OPT miss at distance 96
-    for (int i = 0; i < WINDOW - 2; i++) begin
+    // Return after more than a window of accesses: an OPT miss
+    for (int j = 0; j < WINDOW; j++) begin
       for (int b = 0; b < BANKS; b++) begin
-        send(b, SET_SAMPLED_0, tag_in_row(rows[2 + $urandom_range(u_reference.rows_per_set() - 3)]), PC_SCRATCH,
-             OP_READ_SHARED);
+        send(b, SET_SAMPLED_0, queue_fillers[b][j], PC_SCRATCH, OP_READ_SHARED);
       end
     end
-    for (int i = 0; i < 2; i++) begin
-      for (int b = 0; b < BANKS; b++) begin
-        send(b, SET_SAMPLED_0, lines[i][b], PC_SCRATCH, OP_READ_SHARED);
+    wait_idle(8);
+    for (int o = 0; o < BANKS; o++) begin
+      for (int j = 1; j <= BANKS + 1; j++) begin
+        bank = j < BANKS ? (o + j) % BANKS : o;
+        send(bank, SET_SAMPLED_0, lines[o][bank][j == BANKS + 1 ? 1 : 0], PC_SCRATCH, OP_READ_SHARED);
       end
+      wait_idle(40);
     end
     wait_idle(120);
 
     // Check that each bank inserts every trained signature averse
-    for (int i = 0; i < 2; i++) begin
+    for (int o = 0; o < BANKS; o++) begin
       for (int b = 0; b < BANKS; b++) begin
-        probe_prediction(b, SET_PROBE, PC_BURST + PC_WIDTH'(BANKS * i + b), 1, probe_marks[i][b], probe_tags[i][b]);
-        follow_probe(b, SET_PROBE, 1, check_marks[i][b]);
+        for (int i = 0; i < (b == o ? 2 : 1); i++) begin
+          probe_prediction(b, SET_PROBE, queue_pc(o, i, b), 1, probe_marks[o][b][i], probe_tags[o][b][i]);
+          follow_probe(b, SET_PROBE, 1, check_marks[o][b][i]);
+        end
       end
     end
     wait_idle();
-    for (int i = 0; i < 2; i++) begin
+    for (int o = 0; o < BANKS; o++) begin
       for (int b = 0; b < BANKS; b++) begin
-        seen = marked[check_marks[i][b]];
-        if (!seen.victim_valid || seen.victim_tag != probe_tags[i][b]) begin
-          fail($sformatf("decision %0d of bank %0d in a full queue did not train its counter down", i + 1, b));
+        for (int i = 0; i < (b == o ? 2 : 1); i++) begin
+          seen = marked[check_marks[o][b][i]];
+          if (!seen.victim_valid || seen.victim_tag != probe_tags[o][b][i]) begin
+            fail($sformatf("decision %0d of bank %0d in order %0d did not train its counter down", i + 1, b, o));
+          end
+        end
+      end
+    end
+  endtask
+
+  function automatic logic [PC_WIDTH-1:0] queue_pc(input int order, input int decision, input int bank);
+    return PC_QUEUE + PC_WIDTH'((2 * order + decision) * BANKS + bank);
+  endfunction
+
+  // One sampled set's full position against the other set's time. Lines A1 to A12 of set k are reused in turn,
+  // so that their twelve OPT hits fill one position, line B's access before them opens a range over it, and the
+  // other set then makes a full period of accesses. B's return must still find the position full and train
+  // its signature down: an access of one set never clears a position of another.
+  task automatic optgen_other_set();
+    logic [TAG_WIDTH-1:0] lines [BANKS][WAYS+1];
+    logic [TAG_WIDTH-1:0] fillers [BANKS][WINDOW];
+    int rows [$];
+    int probe_marks [BANKS][SAMPLED_SETS];
+    int check_marks [BANKS][SAMPLED_SETS];
+    logic [TAG_WIDTH-1:0] probe_tags [BANKS][SAMPLED_SETS];
+    int other;
+    observation_t seen;
+
+    for (int k = 0; k < SAMPLED_SETS; k++) begin
+      $display("optgen: a full position of sampled set %0d in every bank, then a period of the other set", k);
+      other = (k + 1) % SAMPLED_SETS;
+      training_mark();
+      for (int b = 0; b < BANKS; b++) begin
+        shuffled_rows(rows);
+        for (int j = 0; j <= WAYS; j++) begin
+          lines[b][j] = unused_tag_in_row(b, k, rows[j]);
+        end
+      end
+      for (int j = 0; j <= 2 * WAYS; j++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          // Space the reuses at the broadcast rate, so that no queue overflows
+          send(b, k * (SETS / SAMPLED_SETS), lines[b][j == 0 ? 0 : 1 + (j - 1) % WAYS],
+               j == 0 ? PC_OTHER_SET + PC_WIDTH'(SAMPLED_SETS * b + k) : PC_SCRATCH, OP_READ_SHARED,
+               j > WAYS ? 2 : 1);
+        end
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        shuffled_rows(rows);
+        for (int j = 0; j < WINDOW; j++) begin
+          fillers[b][j] = unused_tag_in_row(b, other, rows[j]);
+        end
+      end
+      for (int j = 0; j < WINDOW; j++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          send(b, other * (SETS / SAMPLED_SETS), fillers[b][j], PC_SCRATCH, OP_READ_SHARED);
+        end
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        send(b, k * (SETS / SAMPLED_SETS), lines[b][0], PC_SCRATCH, OP_READ_SHARED);
+      end
+      expect_training($sformatf("full position of set %0d", k), BANKS * WAYS, BANKS);
+      for (int b = 0; b < BANKS; b++) begin
+        probe_prediction(b, SET_PROBE, PC_OTHER_SET + PC_WIDTH'(SAMPLED_SETS * b + k), 1, probe_marks[b][k],
+                         probe_tags[b][k]);
+        follow_probe(b, SET_PROBE, 1, check_marks[b][k]);
+      end
+      wait_idle();
+      for (int b = 0; b < BANKS; b++) begin
+        seen = marked[check_marks[b][k]];
+        if (!seen.victim_valid || seen.victim_tag != probe_tags[b][k]) begin
+          fail($sformatf("bank %0d: the reuse over a full position of set %0d trained up after a period of set %0d",
+                         b, k, other));
         end
       end
     end
@@ -2432,6 +2544,7 @@ module llc_tb;
     expect_training("reuse over position 0 after the reset", BANKS * SAMPLED_SETS, 0);
 
     optgen_queue_burst();
+    optgen_other_set();
     check_counts("optgen");
   endtask
 
@@ -2550,92 +2663,177 @@ module llc_tb;
     wait_cycles(8);
   endtask
 
-  // Every way of every bank once bad while it is the strictly oldest, and once with a corrected check bit.
-  // The set holds ages 6 in the bad way, 1 in way v and 0 elsewhere, so the victim is v among the good ways.
-  task automatic test_ways();
-    logic [TAG_WIDTH-1:0] lines [BANKS][WAYS];
-    int bad [BANKS];
-    int younger [BANKS];
-    int corrected [BANKS];
-    int refill [BANKS][$];
-    int marks [BANKS];
-    int set;
-    int check_bit;
-    observation_t seen;
+  // Wait until the injection armed by the last write has been taken, while other traffic goes on
+  task automatic wait_injection_taken(input int bank, input string where);
+    logic [31:0] value;
+    int polls = 0;
+    do begin
+      apb_read(REG_INJECT, value);
+      polls++;
+    end while (value[INJECT_ARM] && polls < 40);
+    if (value[INJECT_ARM]) begin
+      fail($sformatf("%s: injection into bank %0d never applied", where, bank));
+    end
+  endtask
 
-    for (int round = 0; round < WAYS; round++) begin
-      set = SET_WAYS + round;
-      $display("ways: round %0d in set %0d, bad ways %0d to %0d across the banks", round, set, round,
-               (round + BANKS - 1) % WAYS);
-      for (int b = 0; b < BANKS; b++) begin
-        bad[b] = (round + b) % WAYS;
-        younger[b] = bad[b] == 1 ? 2 : 1;
-        corrected[b] = (bad[b] + 5) % WAYS == younger[b] ? (bad[b] + 6) % WAYS : (bad[b] + 5) % WAYS;
-        refill[b].delete();
-        for (int w = 0; w < WAYS; w++) begin
-          if (w != bad[b] && w != younger[b]) begin
-            refill[b].push_back(w);
-          end
-        end
+  // Wait until every request of one bank has its result, and the model has taken it
+  task automatic wait_bank_idle(input int bank);
+    bit busy;
+    do begin
+      busy = presenting && u_reference.bank_of(presented.address) == bank;
+      foreach (pending[i]) begin
+        busy = busy || u_reference.bank_of(pending[i].address) == bank;
       end
+      foreach (flight[i]) begin
+        busy = busy || u_reference.bank_of(flight[i].request.address) == bank;
+      end
+      if (busy) begin
+        @(posedge clk);
+      end
+    end while (busy);
+  endtask
 
-      // Fill with friendly lines of random tags
-      for (int w = 0; w < WAYS; w++) begin
-        for (int b = 0; b < BANKS; b++) begin
-          lines[b][w] = random_tag();
-          send(b, set, lines[b][w], PC_NEUTRAL, OP_READ_SHARED);
-        end
-      end
+  // Age and state of a way, as the reference model holds them
+  function automatic int model_age(input int bank, input int set, input int way);
+    if (u_reference.sets[bank * SETS + set].size() != 1) begin
+      fail($sformatf("bank %0d set %0d has %0d candidate states", bank, set,
+                     u_reference.sets[bank * SETS + set].size()));
+    end
+    return int'(u_reference.sets[bank * SETS + set][0][way].age);
+  endfunction
 
-      // Age the bad way to 6 by friendly allocations into flushed ways, then way v to 1 and the rest to 0
-      for (int i = 0; i <= 6; i++) begin
-        if (i == 6) begin
-          for (int b = 0; b < BANKS; b++) begin
-            send(b, set, lines[b][younger[b]], PC_NEUTRAL, OP_READ_SHARED);
-          end
-        end
-        for (int b = 0; b < BANKS; b++) begin
-          send(b, set, lines[b][refill[b][i]], PC_NEUTRAL, OP_FLUSH);
-          lines[b][refill[b][i]] = random_tag();
-          send(b, set, lines[b][refill[b][i]], PC_NEUTRAL, OP_READ_SHARED);
-        end
-      end
-      foreach (refill[0][i]) begin
-        for (int b = 0; b < BANKS; b++) begin
-          send(b, set, lines[b][refill[b][i]], PC_NEUTRAL, OP_READ_SHARED);
-        end
-      end
-      wait_idle(8);
+  function automatic logic [STATE_WIDTH-1:0] model_state(input int bank, input int set, input int way);
+    return u_reference.sets[bank * SETS + set][0][way].state;
+  endfunction
 
-      // Inject a single-bit error into one way and a double-bit error into the flushed oldest way
-      for (int b = 0; b < BANKS; b++) begin
-        check_bit = (corrected[b] + b + 4) % CHECK_WIDTH;
-        arm_quickly(b, CHECK_WIDTH'(1) << check_bit);
-        send(b, set, lines[b][corrected[b]], PC_NEUTRAL, OP_READ_UNIQUE);
-        expect_injected(b, $sformatf("single in way %0d", corrected[b]));
-        check_bit = (bad[b] + b) % CHECK_WIDTH;
-        arm_quickly(b, (CHECK_WIDTH'(1) << check_bit) | (CHECK_WIDTH'(1) << ((check_bit + 3) % CHECK_WIDTH)));
-        send(b, set, lines[b][bad[b]], PC_NEUTRAL, OP_FLUSH);
-        expect_injected(b, $sformatf("double in way %0d", bad[b]));
-      end
+  // Hit a way at age 0 without changing its state, so that the hit writes no tag
+  function automatic void refresh_way(input int bank, input int set, input logic [TAG_WIDTH-1:0] tag,
+                                      input logic [STATE_WIDTH-1:0] state);
+    send(bank, set, tag, PC_NEUTRAL, state == STATE_E || state == STATE_M ? OP_READ_UNIQUE : OP_READ_SHARED);
+  endfunction
 
-      // Allocate with the bad way oldest, then look at every way again
-      for (int b = 0; b < BANKS; b++) begin
-        marks[b] = new_mark();
-        send(b, set, random_tag(), PC_NEUTRAL, OP_READ_SHARED, 1, marks[b]);
-      end
-      for (int b = 0; b < BANKS; b++) begin
-        send(b, set, lines[b][corrected[b]], PC_NEUTRAL, OP_PROBE);
-      end
-      wait_idle();
-      for (int b = 0; b < BANKS; b++) begin
-        seen = marked[marks[b]];
-        if (seen.way != WAY_BITS'(younger[b]) || seen.victim_tag != lines[b][younger[b]]) begin
-          fail($sformatf("bank %0d with bad way %0d oldest allocated way %0d, expected way %0d", b, bad[b],
-                         seen.way, younger[b]));
-        end
+  // Make way victim the oldest good way: refresh every way below it of at least its age, and every way above it
+  // of a higher age
+  task automatic plan_victim(input int bank, input int set, input int bad, input int victim,
+                             input logic [TAG_WIDTH-1:0] lines [WAYS]);
+    int victim_age;
+    wait_bank_idle(bank);
+    victim_age = model_age(bank, set, victim);
+    if (victim_age == 0) begin
+      fail($sformatf("bank %0d way %0d is at age 0 and cannot be made the oldest", bank, victim));
+    end
+    for (int w = 0; w < WAYS; w++) begin
+      if (w != bad && w != victim && model_state(bank, set, w) != STATE_I &&
+          (model_age(bank, set, w) > victim_age || (w < victim && model_age(bank, set, w) == victim_age))) begin
+        refresh_way(bank, set, lines[w], model_state(bank, set, w));
       end
     end
+  endtask
+
+  // Every ordered pair of a bad way and the oldest good way, in every bank. In turn t, way (t + b) mod 12 of
+  // bank b is the bad way. Each step allocates it averse at age 7 and gives it a double-bit error, on that
+  // allocation or on a flush after it, and a friendly miss must then take the next way in turn, which is at
+  // age 1 or more and the oldest good way. A bad way that took part in the ranking would leave the miss without
+  // a victim. The first step of every turn also corrects a single-bit error in a third way.
+  task automatic test_ways();
+    int set = SET_WAYS;
+    logic [TAG_WIDTH-1:0] lines [BANKS][WAYS];
+    int bad [BANKS];
+    int previous_bad [BANKS];
+    int victim;
+    int corrected;
+    int check_bit;
+    int marks [$];
+    int expected_ways [$];
+    logic [TAG_WIDTH-1:0] expected_tags [$];
+    int bad_ways [$];
+    int banks [$];
+    observation_t seen;
+
+    $display("ways: training one signature averse");
+    prepare_averse(0, SET_SAMPLED_0, 0, PC_AVERSE, 1);
+
+    // Fill with friendly lines of random tags
+    for (int w = 0; w < WAYS; w++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        lines[b][w] = random_tag();
+        send(b, set, lines[b][w], PC_NEUTRAL, OP_READ_SHARED);
+      end
+    end
+    wait_idle(8);
+
+    for (int turn = 0; turn < WAYS; turn++) begin
+      $display("ways: turn %0d, bad ways %0d to %0d across the banks, each other way the victim once", turn, turn,
+               (turn + BANKS - 1) % WAYS);
+
+      // Refill the last turn's bad way and flush this turn's
+      for (int b = 0; b < BANKS; b++) begin
+        bad[b] = (turn + b) % WAYS;
+        if (turn > 0) begin
+          lines[b][previous_bad[b]] = random_tag();
+          send(b, set, lines[b][previous_bad[b]], PC_NEUTRAL, OP_READ_SHARED);
+        end
+        send(b, set, lines[b][bad[b]], PC_NEUTRAL, OP_FLUSH);
+      end
+
+      for (int step = 0; step < WAYS - 1; step++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          plan_victim(b, set, bad[b], (bad[b] + 1 + step) % WAYS, lines[b]);
+
+          // In odd steps allocate the bad way averse now, and let the error land on its flush
+          if (step % 2 == 1) begin
+            lines[b][bad[b]] = random_tag();
+            send(b, set, lines[b][bad[b]], PC_AVERSE, OP_READ_SHARED);
+          end
+        end
+        for (int b = 0; b < BANKS; b++) begin
+          victim = (bad[b] + 1 + step) % WAYS;
+
+          // Correct a single-bit error in a third way
+          if (step == 0) begin
+            corrected = (victim + 1) % WAYS == bad[b] ? (victim + 2) % WAYS : (victim + 1) % WAYS;
+            check_bit = (corrected + b + turn) % CHECK_WIDTH;
+            wait_bank_idle(b);
+            arm_quickly(b, CHECK_WIDTH'(1) << check_bit);
+            send(b, set, lines[b][corrected], PC_NEUTRAL, OP_READ_UNIQUE);
+            wait_injection_taken(b, $sformatf("single in way %0d", corrected));
+            wait_bank_idle(b);
+          end
+
+          // Allocate the bad way averse with a double-bit error, or flush it with one, then miss friendly
+          check_bit = (bad[b] + b + step) % CHECK_WIDTH;
+          if (step % 2 == 1) begin
+            wait_bank_idle(b);
+          end
+          arm_quickly(b, (CHECK_WIDTH'(1) << check_bit) | (CHECK_WIDTH'(1) << ((check_bit + 3) % CHECK_WIDTH)));
+          if (step % 2 == 1) begin
+            send(b, set, lines[b][bad[b]], PC_NEUTRAL, OP_FLUSH);
+          end else begin
+            lines[b][bad[b]] = random_tag();
+            send(b, set, lines[b][bad[b]], PC_AVERSE, OP_READ_SHARED);
+          end
+          wait_injection_taken(b, $sformatf("double in way %0d", bad[b]));
+          marks.push_back(new_mark());
+          expected_ways.push_back(victim);
+          expected_tags.push_back(lines[b][victim]);
+          bad_ways.push_back(bad[b]);
+          banks.push_back(b);
+          lines[b][victim] = random_tag();
+          send(b, set, lines[b][victim], PC_NEUTRAL, OP_READ_SHARED, 1, marks[$]);
+        end
+      end
+      previous_bad = bad;
+    end
+    wait_idle();
+    foreach (marks[i]) begin
+      if (marked_result(marks[i], "ways", seen) && (seen.way != WAY_BITS'(expected_ways[i]) ||
+          !seen.victim_valid || seen.victim_tag != expected_tags[i])) begin
+        fail($sformatf("bank %0d with bad way %0d at age 7 allocated way %0d, expected the oldest good way %0d",
+                       banks[i], bad_ways[i], seen.way, expected_ways[i]));
+      end
+    end
+    $display("ways: %0d victims checked, every ordered pair of a bad way and the victim in every bank",
+             marks.size());
     check_counts("ways");
   endtask
 
@@ -2652,7 +2850,7 @@ module llc_tb;
       "sampler": limit = 30000;
       "optgen": limit = 40000;
       "window": limit = 40000;
-      "ways": limit = 40000;
+      "ways": limit = 100000;
       default: limit = 20000;
     endcase
     fork
