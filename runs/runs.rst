@@ -111,3 +111,13 @@ tree, so hold and DRC have no figure yet.
      -
      -
      - r09_top_channels.rst
+   * - R10
+     - tag_bank, column density caps
+     - clock tree, global route
+     - -72.1 (tree), -552.7 (global route)
+     - -90 (tree)
+     - +23.9 SS, +9.5 FF
+     - 1 placed, 0 routed
+     -
+     - 57% with macros
+     - r10_bank_columns.rst
