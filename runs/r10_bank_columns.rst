@@ -66,7 +66,13 @@ register, and bounces between the columns three times:
 
 Each crossing must run down its column to the strip, across and up again, on
 M2 and M3 at 36 to 46 ohm/um, while placement counts it straight across the
-macros. The 40% cap leaves such logic in the columns. The next run has to keep
+macros. The 40% cap leaves such logic in the columns.
+
+A scratch run moved every cell that global placement had left in one column
+but that joins another column (1,837 cells) to the top of the strip, at the
+mean x of its pins, before legalisation. Placed timing stayed within target
+(-13.1 ps), but the strip's top rows became the new bottleneck and the placed
+route overflowed by 34,550, mostly on M3, so the idea was dropped unchanged. The next run has to keep
 every gate that joins both columns in the strip, either by moving it there
 after global placement or by reducing each column's six ways to a registered
 result in the RTL, which changes the plan's B2 and needs review. The bank was
