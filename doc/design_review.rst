@@ -325,3 +325,16 @@ section Opcodes and line states, in the RTL and in the models.
        fails; ``+test=hazard``: READ_UNIQUE, FLUSH, WRITE_BACK, READ_SHARED of
        one line 8 and 2 cycles apart, where the WRITE_BACK must miss without
        allocating and the READ_SHARED must allocate the line in S
+   * - L3
+     - serious
+     - The tag macros' pins face two columns, and B2 combines the six ways of
+       one column with the six of the other. Over a macro only M5 is free, so
+       every gate that joins both columns is wired down its column, across
+       the strip and up again, while placement counts the wire straight
+       across the macro. Way 11's hit path crosses three times and misses by
+       553 ps on global-route parasitics.
+     - None yet. A density cap on the columns cured the overflow but not the
+       detour. The candidates are a registered reduction of each column's
+       six ways inside the column, which changes B2's timing and needs
+       review, or a placement that keeps every joining gate in the strip.
+     - R10
