@@ -31,7 +31,7 @@ ideas were tried in a scratch copy and dropped:
    Before  Total  1498049  420096  28.04%   6 / 10 / 10362
    After   Total  1498105  386848  25.82%   0 /  1 /     1
 
-The placed slack stays at +1.7 ps and the wire falls from 299,089 to
+The placed slack is +1.9 ps against +1.7 ps, and the wire falls from 299,089 to
 271,696 um. After the clock tree the global route has no overflow.
 
 Clock tree
