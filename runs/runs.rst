@@ -5,8 +5,9 @@ One row a run that decided something. Timing is at SS with 5% OCV and 27 ps of
 setup uncertainty, ideal clocks before the clock tree, and the kit's
 typical-only SRAM views derated by 10%, so placed figures are estimates. Area
 counts standard cells without macros. Overflow is that of the global route
-that the placement stage runs to judge congestion. No run has reached the clock
-tree, so hold and DRC have no figure yet.
+that the placement stage runs to judge congestion, or of the global route
+stage where a run reached it. From the clock tree on, timing is with
+propagated clocks, and the DRC count is the detailed router's.
 
 .. list-table::
    :header-rows: 1
@@ -121,3 +122,13 @@ tree, so hold and DRC have no figure yet.
      -
      - 57% with macros
      - r10_bank_columns.rst
+   * - R11
+     - llc_slice, bank views estimated
+     - clock tree, global route, one detailed-route pass
+     - -883
+     - -41,427
+     - +10.5 SS, +4.6 FF
+     - 0
+     - 6,919 after one pass
+     -
+     - r11_top_tree.rst
