@@ -339,6 +339,14 @@ targets:
 	LEVEL=tag_bank DB=$(BANK)/6_final.odb $(OPENROAD) scripts/check_targets.tcl
 	LEVEL=llc_slice DB=$(TOP)/6_final.odb $(OPENROAD) scripts/check_targets.tcl
 
+# Whole sign-off: both levels to GDS, the sign-off command at each level, bank first, and the
+# project's own checks. It takes hours and runs outside CI.
+.PHONY: signoff
+signoff: bank-final bank-views top-final top-gds
+	signoff run signoff/tag_bank.toml -j $(THREADS) --out $(BUILD)/signoff/tag_bank
+	signoff run signoff/llc_slice.toml -j $(THREADS) --out $(BUILD)/signoff/llc_slice
+	$(MAKE) THREADS=$(THREADS) scan-check scan-shift fourstate flat-timing targets
+
 # Continuous integration: function checks of both levels, the bank through global placement,
 # early sign-off of both levels and the floorplan check
 .PHONY: ci
