@@ -52,6 +52,9 @@ Routed-wire timing
 
 At global route, with parasitics from the routed wires, setup at SS falls to
 -552.7 ps before repair, and repair only reaches about -512 ps (RSZ-0062).
+The stage's hold repair then ran for more than 12 minutes without leaving its
+first iteration, and a second run of ``make bank-route`` was stopped after
+30 minutes in repair, so the stage has written no database yet.
 The worst path runs from a B2 syndrome register of way 11 to its B3 hit
 register, and bounces between the columns three times:
 
