@@ -25,7 +25,8 @@ TOP_RTL = $(COMMON_RTL) $(sort $(wildcard $(RTL)/top/*.sv))
 
 BANK_SDC = constraints/tag_bank.sdc $(wildcard constraints/tag_bank.*.sdc)
 TOP_SDC = constraints/llc_slice.sdc $(wildcard constraints/llc_slice.*.sdc)
-BANK_VIEWS = $(BANK)/tag_bank.lef $(BANK)/tag_bank_SS.lib $(BANK)/tag_bank_TT.lib $(BANK)/tag_bank_FF.lib
+BANK_ABSTRACT = $(BANK)/tag_bank.lef $(BANK)/tag_bank_SS.lib $(BANK)/tag_bank_TT.lib $(BANK)/tag_bank_FF.lib
+BANK_VIEWS = $(BANK)/views/tag_bank.lef $(BANK)/views/tag_bank_SS.lib $(BANK)/views/tag_bank_TT.lib $(BANK)/views/tag_bank_FF.lib
 CORNERS = SS TT FF
 BANK_SPEF = $(foreach corner,$(CORNERS),$(BANK)/6_final_$(corner).spef)
 BANK_HANDOFF = $(addprefix $(BANK)/views/,tag_bank.gds tag_bank.lef tag_bank.v tag_bank.sdc) \
@@ -39,7 +40,7 @@ define refresh
 endef
 
 BANK_RUN = LEVEL=tag_bank OUT=$(BANK) THREADS=$(THREADS)
-TOP_RUN = LEVEL=llc_slice OUT=$(TOP) THREADS=$(THREADS) BANK_VIEWS=$(BANK)
+TOP_RUN = LEVEL=llc_slice OUT=$(TOP) THREADS=$(THREADS) BANK_VIEWS=$(BANK)/views BANK_BUILD=$(BANK)
 
 .PHONY: all flow bank top model FORCE
 .PHONY: bank-synth bank-floorplan bank-pdn bank-global-place bank-place bank-congestion bank-scan bank-abstract
@@ -50,7 +51,7 @@ all: flow
 
 flow: bank top
 
-bank: bank-place bank-abstract
+bank: bank-views
 
 top: top-place top-ir
 
@@ -70,7 +71,7 @@ bank-cts: $(BANK)/5_cts.odb
 bank-route: $(BANK)/6_2_route.odb
 bank-final: $(BANK)/6_final.odb $(BANK)/6_final.gds
 bank-views: $(BANK_HANDOFF)
-bank-abstract: $(BANK_VIEWS)
+bank-abstract: $(BANK_ABSTRACT)
 
 # CI runs the bank through global placement
 ci-place: bank-global-place
@@ -130,7 +131,7 @@ $(BANK)/abstract.stamp: $(BANK)/4_place.odb FORCE
 	$(call refresh,$< flow/settings.tcl flow/abstract.tcl $(BANK_SDC))
 
 # Write each corner's timing model in a session of its own
-$(BANK_VIEWS) &: $(BANK)/abstract.stamp
+$(BANK_ABSTRACT) &: $(BANK)/abstract.stamp
 	for corner in SS TT FF; do \
 	  $(BANK_RUN) CORNER=$$corner $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(BANK)/5_abstract_$$corner.log || exit 1; \
 	done
@@ -294,11 +295,11 @@ $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final_SS.spef $(
 	$(TOP_RUN) $(OPENROAD) flow/llc_slice.final.tcl 2>&1 | tee $(TOP)/6_final.log
 
 # Stream the slice with the cells' GDS and the bank's own GDS merged in
-$(TOP)/gds.stamp: $(TOP)/6_final.def $(BANK)/6_final.gds FORCE
-	$(call refresh,$< $(BANK)/tag_bank.lef $(BANK)/6_final.gds flow/llc_slice.gds.py)
+$(TOP)/gds.stamp: $(TOP)/6_final.def $(BANK_HANDOFF) FORCE
+	$(call refresh,$< $(BANK)/views/tag_bank.lef $(BANK)/views/tag_bank.gds flow/llc_slice.gds.py)
 
 $(TOP)/6_final.gds: $(TOP)/gds.stamp
-	OUT=$(TOP) BANK_VIEWS=$(BANK) BANK_GDS=$(BANK)/6_final.gds $(KLAYOUT_PYTHON) flow/llc_slice.gds.py 2>&1 | tee $(TOP)/6_final_gds.log
+	OUT=$(TOP) BANK_VIEWS=$(BANK)/views BANK_GDS=$(BANK)/views/tag_bank.gds $(KLAYOUT_PYTHON) flow/llc_slice.gds.py 2>&1 | tee $(TOP)/6_final_gds.log
 
 # Scan checks: chain balance, lockup latches and synchronizers on the stitched databases, each
 # seen to fail on a bad stitch, then a shift simulation through every chain

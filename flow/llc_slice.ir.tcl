@@ -13,8 +13,8 @@ set_layer_rc -layer M9 -resistance 0.01
 
 # Bank power: the plan's macro figures plus the placed bank's logic at the default activity
 set macro_mw [expr {4 * 4.0 + 2 * 2.5 + 2.0}]
-set logic_mw [lindex [split [string trim [exec cat $::env(BANK_VIEWS)/4_place_power.txt]]] 0]
-set bank_cells [lindex [split [string trim [exec cat $::env(BANK_VIEWS)/4_place_power.txt]]] 1]
+set logic_mw [lindex [split [string trim [exec cat $::env(BANK_BUILD)/4_place_power.txt]]] 0]
+set bank_cells [lindex [split [string trim [exec cat $::env(BANK_BUILD)/4_place_power.txt]]] 1]
 
 # Slice logic: the bank's logic power per cell times the slice's own cell count, shared out
 # over the banks, since the slice's cells are not placed yet and sit beside the banks' pins

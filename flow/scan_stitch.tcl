@@ -413,7 +413,7 @@ if {$level eq "tag_bank"} {
   # Read the bank chains' lengths from the stitched bank, following each from its scan input
   step "Reading the bank chains"
   set bank_db [odb::dbDatabase_create]
-  odb::read_db $bank_db $::env(BANK_VIEWS)/4_2_scan.odb
+  odb::read_db $bank_db $::env(BANK_BUILD)/4_2_scan.odb
   set bank_block [[$bank_db getChip] getBlock]
   set bank_lengths {}
   for {set m 0} {$m < 4} {incr m} {

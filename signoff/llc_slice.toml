@@ -10,9 +10,9 @@ gds = "build/llc_slice/6_final.gds"
 
 [[macro]]
 name = "tag_bank"
-lef = "build/tag_bank/tag_bank.lef"
-gds = "build/tag_bank/6_final.gds"
-lib = { slow = "build/tag_bank/tag_bank_SS.lib", typical = "build/tag_bank/tag_bank_TT.lib", fast = "build/tag_bank/tag_bank_FF.lib" }
+lef = "build/tag_bank/views/tag_bank.lef"
+gds = "build/tag_bank/views/tag_bank.gds"
+lib = { slow = "build/tag_bank/views/tag_bank_SS.lib", typical = "build/tag_bank/views/tag_bank_TT.lib", fast = "build/tag_bank/views/tag_bank_FF.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
