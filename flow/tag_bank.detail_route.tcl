@@ -6,7 +6,8 @@ read_db $out/6_1_global_route.odb
 
 # Route on the bank's layers along the global route's guides
 step "Routing in detail"
-detailed_route -bottom_routing_layer M2 -top_routing_layer M5 \
+set_routing_layers -signal M2-M5 -clock M4-M5
+detailed_route \
   -output_drc $out/6_2_route_drc.rpt -output_maze $out/6_2_route_maze.log -verbose 1
 
 # Check antennas and that every net is routed

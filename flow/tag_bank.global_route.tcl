@@ -15,24 +15,29 @@ set_routing_layers -signal M2-M5 -clock M4-M5
 set_global_routing_layer_adjustment M2-M5 0.25
 step "Routing globally"
 global_route -congestion_report_file $out/6_1_global_route_congestion.rpt -verbose
-estimate_parasitics -global_routing
+estimate_parasitics -global_routing -spef_file $out/6_1_global_route.spef
 report_stage 6_1_global_route_unrepaired
 
-# Repair with the routed parasitics, rerouting the nets that repair changes
+# Repair on the routed parasitics, written out and read back over placement estimates. Repair
+# with the router's own parasitics stopped it with GRT-0228 (an edge usage of 65535 at the die's
+# corner) inside an incremental route, and its hold repair left no iteration in 20 minutes
+# without one. Here only the nets that repair changes fall back to placement estimates, until the
+# design is routed again from scratch.
+estimate_parasitics -placement
+foreach corner {SS FF} {
+  read_spef -corner $corner $out/6_1_global_route_$corner.spef
+}
 step "Repairing the design"
-estimate_parasitics -global_routing
-global_route -start_incremental
 repair_design
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/6_1_global_route_congestion.rpt
-
-step "Repairing setup and hold"
-estimate_parasitics -global_routing
-global_route -start_incremental
+step "Repairing setup"
 repair_timing -setup -repair_tns 100
+step "Repairing hold"
 repair_timing -hold -hold_margin 10
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/6_1_global_route_congestion.rpt
+check_placement -verbose
+
+step "Routing globally again"
+global_route -congestion_report_file $out/6_1_global_route_congestion.rpt -verbose
 
 # Repair antennas. The kit's LEFs carry no antenna rules, so the check finds nothing to mend on
 # this kit, and the step stays for the rules of another.
