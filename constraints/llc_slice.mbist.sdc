@@ -12,14 +12,12 @@ set_case_analysis 0 [get_ports scan_mode]
 # Drivers
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
-# Port budgets in ps, as the specification gives them by interface, and the tester's 30% of the
-# period for scan
+# Port budgets in ps, as the specification gives them by interface
 set mesh_budget 364
 set link_budget 318
 set data_budget 455
 set apb_budget 2500
 set jtag_budget 10000
-set scan_budget 273
 source constraints/llc_slice.sdc
 
 # Bound the crossings between clk and pclk to one clk period, so that data qualified by a

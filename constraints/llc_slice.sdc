@@ -56,11 +56,34 @@ set_input_delay {*}$jtag -min 0 [get_ports {tms tdi}]
 set_output_delay {*}$jtag -clock_fall -max $jtag_budget [get_ports tdo]
 set_output_delay {*}$jtag -clock_fall -min 0 [get_ports tdo]
 
-# Scan
-set_input_delay {*}$main -max $scan_budget [get_ports scan_in*]
-set_input_delay {*}$main -min 0 [get_ports scan_in*]
-set_output_delay {*}$main -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$main -min 0 [get_ports scan_out*]
+# Scan inputs, each against the clock of the first register in its chain with the tester's 30% of
+# that clock's period. An input that reaches no register yet, before the chains are stitched, is
+# timed against clk.
+set scan_share 0.3
+set pclk_registers {}
+foreach cell [all_registers -clock pclk -cells] {
+  lappend pclk_registers [get_full_name $cell]
+}
+foreach port [get_ports scan_in*] {
+  set clock clk
+  set arrival $main
+  foreach cell [get_cells -quiet -of_objects [get_fanout -from $port -endpoints_only -flat]] {
+    if {[get_full_name $cell] in $pclk_registers} {
+      set clock pclk
+      set arrival $apb
+    }
+  }
+  set budget [expr {$scan_share * [get_property [get_clocks $clock] period]}]
+  set_input_delay {*}$arrival -max $budget $port
+  set_input_delay {*}$arrival -min 0 $port
+}
+
+# Count the scan outputs' budget to the falling edge of clk, because every chain ends on a bank's
+# negative-level lockup latch, which passes its bit after the falling edge and holds it through the
+# next rising edge.
+set scan_out_budget [expr {$scan_share * [get_property [get_clocks clk] period]}]
+set_output_delay {*}$main -clock_fall -max $scan_out_budget [get_ports scan_out*]
+set_output_delay {*}$main -clock_fall -min 0 [get_ports scan_out*]
 
 # Bound the raw resets to one period of their clock in the mode at hand, because they are
 # asynchronous and enter through the reset synchronizers and the ready gates. The bound follows the

@@ -19,7 +19,6 @@ set link_budget 3000
 set data_budget 3000
 set apb_budget 3000
 set jtag_budget 10000
-set scan_budget 3000
 source constraints/llc_slice.sdc
 
 # Bound the crossings between clk and tck to one functional clk period, so that the MBIST fail

@@ -240,7 +240,10 @@ the south edge.
 Every input goes into a register after at most a little logic, and every
 output comes from a register, except ``req_ready`` and ``apb_pready``, which
 are a register ANDed with the raw reset pin. In ``shift``, ``clk`` and ``pclk``
-are pulsed from one edge, so the scan ports are timed against ``clk``.
+are pulsed from one edge. Each ``scan_in`` is timed against the clock of the
+first register of its chain, with 30% of that clock's period. Each
+``scan_out`` comes from a bank's negative-level lockup latch, so its 30% of
+the ``clk`` period is counted to the falling edge, as for ``tdo``.
 
 Requests
 ========

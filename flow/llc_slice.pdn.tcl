@@ -38,11 +38,14 @@ set m6_spacing 0.096
 set m6_pitch 5.4
 set m6_offset [expr {fmod($bank_middle - $m6_spacing / 2 - $m6_width - $core_y, $m6_pitch)}]
 
-# Rails on M1 and M2, M5 straps over the slice's own rows, M6 and M7 across the banks
+# Rails on M1 and M2, M5 straps over the slice's own rows, M6 and M7 across the banks. Space the M5
+# pairs 10.8 um apart, because each carries a via stack from M2 whose M3 and M4 pads the detailed
+# router must route round; at 2.7 um they took part in most of the first pass's M3 violations,
+# and the slice's own logic draws only a few milliwatts.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $top_spacing -pitch $top_pitch -offset $m8_offset
