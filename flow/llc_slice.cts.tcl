@@ -49,9 +49,21 @@ foreach iterm [$clock_net getITerms] {
 puts "South strip branch of clk: [llength [$south_net getITerms]] pins"
 detailed_placement
 
-# Build the trees of clk, pclk and tck with BUFx12 buffers. The tree builder puts the eight banks
-# on a macro tree of their own and delays it, or the register tree, by the banks' insertion delay
-# from their timing model, so that the banks' registers and the top's registers are balanced.
+# Take the banks' clock pins off clk while the tree builder runs. It put them on one macro tree
+# with the link's clock gates and the south branch, in clusters of up to four across 321 um, which
+# brought the clock to the bank pins at 550 to 586 ps and then delayed every top register by a chain
+# of 20 buffers (524 ps) to meet the latest bank register.
+set bank_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend bank_pins $iterm
+  }
+}
+foreach iterm $bank_pins {
+  $iterm disconnect
+}
+
+# Build the trees of clk, pclk and tck with BUFx12 buffers
 step "Building the clock trees"
 repair_clock_inverters
 clock_tree_synthesis \
@@ -59,6 +71,74 @@ clock_tree_synthesis \
   -root_buf BUFx24_ASAP7_75t_L \
   -sink_clustering_enable \
   -repair_clock_nets
+estimate_parasitics -placement
+
+# Place clock buffers from a point to another, vertical leg first, no more than 110 um apart, and
+# return the net that the last one drives. With first 0 a buffer also stands at the start.
+proc clock_path {name master input_net from to {first 1}} {
+  global dbu
+  set block [ord::get_db_block]
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set vertical [expr {abs($y1 - $y0)}]
+  set length [expr {$vertical + abs($x1 - $x0)}]
+  set count [expr {max(1, int(ceil($length / (110.0 * $dbu))))}]
+  set net $input_net
+  for {set i $first} {$i <= $count} {incr i} {
+    set along [expr {$length * $i / $count}]
+    if {$along <= $vertical} {
+      set x $x0
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * $along}]
+    } else {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $vertical)}]
+      set y $y1
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_$i]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_${i}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set net $output
+  }
+  return $net
+}
+
+# Build the banks' tree by hand, from the clock pin up to the middle of the spine, out to the middle
+# of each half and to one buffer beside each bank's clock pin
+step "Building the banks' clock tree"
+set spine_x 0.0
+set spine_y 0.0
+foreach iterm $bank_pins {
+  set box [$iterm getBBox]
+  dict set bank_points $iterm [list [$box xCenter] [$box yCenter]]
+  set spine_x [expr {$spine_x + [$box xCenter] / double([llength $bank_pins])}]
+  set spine_y [expr {$spine_y + [$box yCenter] / double([llength $bank_pins])}]
+}
+set spine [list $spine_x $spine_y]
+set port_point [list [$port_box xMin] [expr {int(2.0 * $dbu)}]]
+set trunk [clock_path clk_bank_trunk BUFx24_ASAP7_75t_L [$clock_port getNet] $port_point $spine 0]
+foreach side {west east} {
+  set half_x 0.0
+  set pins {}
+  foreach iterm $bank_pins {
+    lassign [dict get $bank_points $iterm] x y
+    if {($side eq "west") == ($x < $spine_x)} {
+      lappend pins $iterm
+      set half_x [expr {$half_x + $x}]
+    }
+  }
+  set half [list [expr {$half_x / [llength $pins]}] $spine_y]
+  set branch [clock_path clk_bank_$side BUFx24_ASAP7_75t_L $trunk $spine $half]
+  foreach iterm $pins {
+    set name clk_bank_[string map {\\ {} [ _ ] {} . _} [[$iterm getInst] getName]]
+    lassign [dict get $bank_points $iterm] x y
+    set leaf [clock_path $name BUFx12_ASAP7_75t_L $branch $half [list $x $spine_y]]
+    $iterm connect $leaf
+  }
+}
+puts "Banks' clock tree: [llength $bank_pins] bank pins"
 estimate_parasitics -placement
 detailed_placement
 
@@ -111,8 +191,8 @@ proc gate_lead {free gated} {
 
 # Delay the branches behind the link stages' clock gates and the south strip's branch to the mean
 # arrival of the spine's registers, one clock buffer at a time ahead of the branch. The tree
-# builder hangs these branches on the banks' tree and balances them by its own delay estimate,
-# which left the 592 link flops about 200 ps ahead of the other registers, and the link ports'
+# builder hangs these branches on a macro tree and balances them by its own delay estimate, which
+# once left the 592 link flops about 200 ps ahead of the other registers, and the link ports'
 # registers must stand near the mean arrival.
 step "Aligning the branches"
 set registers {}
@@ -134,7 +214,23 @@ foreach inst [$block getInsts] {
   }
 }
 set free [dict keys $registers]
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+
+# Put one clock buffer ahead of a clock pin
+proc delay_clock_pin {clock_pin name x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set source [$clock_pin getNet]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  $clock_pin disconnect
+  $clock_pin connect $net
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  estimate_parasitics -placement
+}
+
 dict for {gate registers} $gates {
   set inst [$block findInst $gate]
   lassign [$inst getLocation] x y
@@ -143,19 +239,8 @@ dict for {gate registers} $gates {
   set buffer_delay 20.0
   set added 0
   while {$lead > $buffer_delay / 2 && $added < 40} {
-    set name [string map {. _} $gate]_delay_$added
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
     set clock_pin [$inst findITerm [expr {[string match {ICG*} [[$inst getMaster] getName]] ? "CLK" : "A"}]]
-    set source [$clock_pin getNet]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    $clock_pin disconnect
-    $clock_pin connect $net
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm Y] connect $net
-    estimate_parasitics -placement
+    delay_clock_pin $clock_pin [string map {. _} $gate]_delay_$added $x $y
     set previous $lead
     set lead [gate_lead $free $registers]
     set buffer_delay [expr {$previous - $lead}]
@@ -164,15 +249,100 @@ dict for {gate registers} $gates {
   puts [format "Branch %s: %d registers %.1f ps ahead, %d buffers added, %.1f ps ahead now" \
     $gate [llength $registers] $first_lead $added $lead]
 }
+
+# Mean arrival of the top's registers at the slow corner
+proc top_mean {} {
+  set total 0.0
+  set registers [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  dict for {pin corners} $registers {
+    set total [expr {$total + [sta::time_sta_ui [dict get $corners SS]]}]
+  }
+  return [expr {$total / [dict size $registers]}]
+}
+
+# Arrival at one pin at the slow corner
+proc pin_arrival {pin} {
+  set at [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $at clk SS]]
+}
+
+# Lead of the banks' registers, each clocked at its pin's arrival plus the middle of the model's
+# insertion delay, over the top's registers. Take the top's mean first: it brings the arrivals up
+# to date after a change, and the pin's arrival alone does not.
+proc bank_lead {pins insertion} {
+  set top [top_mean]
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [pin_arrival $pin]}]
+  }
+  return [expr {$top - $total / [llength $pins] - $insertion}]
+}
+
+set insertion [expr {([bank_insertion SS min] + [bank_insertion SS max]) / 2}]
+set bank_clock_pins {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == tag_bank" *]] {
+  if {[get_property $pin lib_pin_name] eq "clk"} {
+    lappend bank_clock_pins $pin
+  }
+}
+
+# Delay the top's whole tree, one buffer at a time at its root, while the banks' registers stand
+# later than the top's. The banks' tree is about as short as the wire from the clock pin to the
+# banks allows, so the top waits for the banks.
+set top_roots {}
+foreach iterm [[$clock_port getNet] getITerms] {
+  if {![string match clk_bank_* [[$iterm getInst] getName]]} {
+    lappend top_roots $iterm
+  }
+}
+set lead [bank_lead $bank_clock_pins $insertion]
+set first_lead $lead
+set buffer_delay 20.0
+set added 0
+while {-$lead > $buffer_delay / 2 && $added < 20} {
+  set index 0
+  foreach iterm $top_roots {
+    lassign [[$iterm getInst] getLocation] x y
+    delay_clock_pin $iterm clk_top_delay_${index}_$added $x $y
+    incr index
+  }
+  set previous $lead
+  set lead [bank_lead $bank_clock_pins $insertion]
+  set buffer_delay [expr {$lead - $previous}]
+  incr added
+}
+puts [format "Top tree: banks' registers %.1f ps ahead, %d buffers added at %d roots, %.1f ps ahead now" \
+  $first_lead $added [llength $top_roots] $lead]
+
+# Delay each bank's leaf buffer while its registers stand earlier than the top's
+foreach pin $bank_clock_pins {
+  set leaf [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+  lassign [$leaf getLocation] x y
+  set lead [bank_lead [list $pin] $insertion]
+  set first_lead $lead
+  set buffer_delay 20.0
+  set added 0
+  while {$lead > $buffer_delay / 2 && $added < 20} {
+    delay_clock_pin [$leaf findITerm A] [$leaf getName]_delay_$added $x $y
+    set previous $lead
+    set lead [bank_lead [list $pin] $insertion]
+    set buffer_delay [expr {$previous - $lead}]
+    incr added
+  }
+  puts [format "Bank %s: registers %.1f ps ahead, %d buffers added, %.1f ps ahead now" \
+    [get_full_name $pin] $first_lead $added $lead]
+}
+
 detailed_placement
 estimate_parasitics -placement
 report_clock_tree 4_3_cts
 report_stage 4_3_cts_aligned
 
-# Repair slew and capacitance on the new nets, then setup
+# Repair slew and capacitance on the new nets, then setup. Keep the repeaters on long wires, of
+# which setup repair here once removed 382 from the link.
 step "Repairing setup"
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 detailed_placement
 estimate_parasitics -placement
 report_stage 4_3_cts_setup

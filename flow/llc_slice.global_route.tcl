@@ -21,27 +21,35 @@ set_global_routing_layer_adjustment M4-M7 0.2
 step "Routing globally"
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $out/5_1_congestion.rpt -verbose
-estimate_parasitics -global_routing
+estimate_parasitics -global_routing -spef_file $out/5_1_global_route.spef
 report_stage 5_1_global_route_first
+
+# Repair on the routed parasitics, written out and read back over placement estimates. Repair
+# inside an incremental route stopped the bank's router with GRT-0228, and hold repair on the
+# router's own parasitics made no progress there in 20 minutes. Only the nets that repair changes
+# fall back to placement estimates, until the design is routed again from scratch.
+estimate_parasitics -placement
+foreach corner {SS FF} {
+  read_spef -corner $corner $out/5_1_global_route_$corner.spef
+}
 
 # Repair slew and capacitance on the routed wires
 step "Repairing the design"
 repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/5_1_congestion_design.rpt
 
 # Repair setup, then hold with the margin that the tree stage used. Keep the repeaters on long
 # wires: without them, repair replaced the five repeaters of each link bit with one BUFx24, which
 # left 40 link nets at up to 1,040 ps of slew against the limit of 320 ps.
 step "Repairing timing"
-estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/5_1_congestion_timing.rpt
 check_placement -verbose
+
+# Route again from scratch on the repaired placement
+step "Routing globally again"
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $out/5_1_congestion_repaired.rpt -verbose
 
 # Check antennas. The ASAP7 technology LEF gives no antenna rules and the kit has no diode cell,
 # so there is nothing to repair, and the check shows that no rule applies.
