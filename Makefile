@@ -340,9 +340,17 @@ targets:
 	LEVEL=tag_bank DB=$(BANK)/6_final.odb $(OPENROAD) scripts/check_targets.tcl
 	LEVEL=llc_slice DB=$(TOP)/6_final.odb $(OPENROAD) scripts/check_targets.tcl
 
+# Pictures of both routed levels, without the supply straps
+.PHONY: pictures
+pictures: $(BANK)/6_final.odb $(TOP)/6_final.odb
+	$(BANK_RUN) DB=$(BANK)/6_final.odb PICTURE=$(BANK)/6_final.png $(OPENROAD) flow/picture.tcl
+	$(TOP_RUN) DB=$(TOP)/6_final.odb PICTURE=$(TOP)/6_final.png $(OPENROAD) flow/picture.tcl
+
 # Whole sign-off: both levels to GDS, the sign-off command at each level, bank first, and the
-# project's own checks. It takes hours and runs outside CI.
+# project's own checks. It takes hours and runs outside CI. It routes the slice in detail whatever
+# its slack after global route, so that sign-off judges the layout.
 .PHONY: signoff
+signoff: export SETUP_FLOOR = -100000
 signoff: bank-final bank-views top-final top-gds
 	signoff run signoff/tag_bank.toml -j $(THREADS) --out $(BUILD)/signoff/tag_bank
 	signoff run signoff/llc_slice.toml -j $(THREADS) --out $(BUILD)/signoff/llc_slice

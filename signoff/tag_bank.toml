@@ -48,6 +48,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "negative-level lockup latches that the scan stitch puts at both ends of each chain, on the scan path alone"
 
+# Test mode port without a load in the bank
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the bank has no reset synchronizer or clock mux for test mode to bypass, since its reset comes synchronized from the slice; the port keeps the bank's scan interface the same as the plan's"
+
 # Port budgets of the partition: the slice's request bus takes about 600 ps to the farthest bank,
 # and a result needs about 500 ps to reach the merge register at the spine's centre
 [[timing.port]]
