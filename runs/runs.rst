@@ -132,3 +132,13 @@ propagated clocks, and the DRC count is the detailed router's.
      - 6,919 after one pass
      -
      - r11_top_tree.rst
+   * - R12
+     - tag_bank, first pass to GDS
+     - clock tree, global and detailed route, final, GDS, sign-off
+     - -460.2
+     - -18,644
+     - +21.9 SS, +2.5 FF
+     - 0
+     - 1
+     - 57% with macros
+     - r12_bank_route.rst
