@@ -82,24 +82,25 @@ a gap between them.
 Sign-off
 --------
 
-``signoff run signoff/tag_bank.toml`` passed 22 checks, among them LVS,
-equivalence, crossings, DRC, gate-level simulation, coverage, IR and power,
-and failed five.
+The first ``signoff run signoff/tag_bank.toml`` passed 22 checks, among them
+LVS, equivalence, crossings, DRC, gate-level simulation, coverage, IR and
+power. It also failed ``structure``, because ``scan_mode`` has no load in the
+bank, whose reset arrives synchronized from the slice. That port is now listed
+under ``[[allow]]`` with this reason. A second run with ``--record`` wrote
+``runs/signoff.csv`` and ended as follows.
 
 .. code-block:: text
 
-   FAIL  structure    unread_input: scan_mode
    FAIL  electrical   slew/func/SS: 59 pins over; worst _39756_/A2 0.6006 ns (at most 0.32)
    FAIL  slack        setup/func/SS: -0.46024 ns, b2_syndrome[79]_reg/QN to b3_hit_way[11]_reg/D; 311 of 10576 endpoints miss
    FAIL  slack        output_setup/func/SS: -0.048408 ns, scan_lockup_0_end/Q to scan_out[0]
    FAIL  slack        hold/func/FF: -0.003637 ns, req_pc[6] to b0_pc[6]_reg/D
    FAIL  routing      rules/Metal_Spacing/M4: 1, u_sampler.u_history.u_macro and u_age_array.read_word[0]
-   ERROR record       runs/signoff.csv has no row for tag_bank
    OPEN  mutants      25 of 30 caught (bar 26)
+   SIGNOFF FAIL tag_bank (not signed off): 23 passed; failed: routing, slack, electrical; open: mutants
 
-``scan_mode`` has no load in the bank, whose reset arrives synchronized from
-the slice; it is now listed under ``[[allow]]`` with that reason. The slew
-misses are on nets that the second global route lengthened after repair. The
-scan output misses because its budget is counted to the rising edge, while
-every bank chain ends on a negative-level lockup latch. No post-route repair
-has been run, so the slew, the scan output and the 3.6 ps of hold stay open.
+The slew misses are on nets that the second global route lengthened after
+repair. The scan outputs miss because their budget is counted to the rising
+edge, while every bank chain ends on a negative-level lockup latch. No repair
+has run on the routed database, so the slew, the scan outputs and the 3.6 ps
+of hold stay open, each listed in ``signoff/pending``.
