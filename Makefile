@@ -294,12 +294,13 @@ $(TOP)/final.stamp: $(TOP)/5_2_route.odb FORCE
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final_SS.spef $(TOP)/6_final_FF.spef &: $(TOP)/final.stamp
 	$(TOP_RUN) $(OPENROAD) flow/llc_slice.final.tcl 2>&1 | tee $(TOP)/6_final.log
 
-# Stream the slice with the cells' GDS and the bank's own GDS merged in
+# Stream the slice with the cells' GDS and the bank's own GDS merged in. The kit has no layout for
+# its SRAMs, which stay empty.
 $(TOP)/gds.stamp: $(TOP)/6_final.def $(BANK_HANDOFF) FORCE
 	$(call refresh,$< $(BANK)/views/tag_bank.lef $(BANK)/views/tag_bank.gds flow/llc_slice.gds.py)
 
 $(TOP)/6_final.gds: $(TOP)/gds.stamp
-	OUT=$(TOP) BANK_VIEWS=$(BANK)/views BANK_GDS=$(BANK)/views/tag_bank.gds $(KLAYOUT_PYTHON) flow/llc_slice.gds.py 2>&1 | tee $(TOP)/6_final_gds.log
+	OUT=$(TOP) BANK_VIEWS=$(BANK)/views BANK_GDS=$(BANK)/views/tag_bank.gds ALLOW_EMPTY="fake.*" $(KLAYOUT_PYTHON) flow/llc_slice.gds.py 2>&1 | tee $(TOP)/6_final_gds.log
 
 # Scan checks: chain balance, lockup latches and synchronizers on the stitched databases, each
 # seen to fail on a bad stitch, then a shift simulation through every chain

@@ -11,7 +11,7 @@ out = os.environ["OUT"]
 bank_views = os.environ["BANK_VIEWS"]
 design = "llc_slice"
 
-# Cells that may stay empty, a pattern given only to test the stream before a layout exists
+# Cells that may stay empty. The kit has no layout for its SRAMs, so the bank's macros stay empty.
 allow_empty = os.environ.get("ALLOW_EMPTY", "")
 
 # Read the DEF with the platform's layer map. Name every LEF by its full path, because the
