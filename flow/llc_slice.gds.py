@@ -8,15 +8,15 @@ import klayout.db as db
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 out = os.environ["OUT"]
-bank_views = os.environ["BANK_VIEWS"]
+bank_views = os.path.abspath(os.environ["BANK_VIEWS"])
 design = "llc_slice"
 
 # Cells that may stay empty. The kit has no layout for its SRAMs, so the bank's macros stay empty.
 allow_empty = os.environ.get("ALLOW_EMPTY", "")
 
-# Read the DEF with the platform's layer map. Name every LEF by its full path, because the
-# technology file gives its LEF relative to the DEF's folder, and a DEF read from elsewhere then
-# loses its vias with only a warning.
+# Read the DEF with the platform's layer map. Name every LEF by its absolute path, because the
+# reader takes a relative LEF path from the DEF's folder, and a LEF it cannot find only earns a
+# warning: the banks then became empty cells placed by their unflipped origin.
 print("Reading the DEF", flush=True)
 technology = db.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
