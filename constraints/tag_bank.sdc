@@ -37,8 +37,12 @@ set bank_outputs [get_ports {rsp_* train_out_* mbist_fail* sts_*}]
 set_output_delay {*}$main -max $output_budget $bank_outputs
 set_output_delay {*}$main -min 0 $bank_outputs
 
-# Scan ports
+# Scan inputs
 set_input_delay {*}$main -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$main -min 0 [get_ports scan_in*]
-set_output_delay {*}$main -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$main -min 0 [get_ports scan_out*]
+
+# Count the scan outputs' budget to the falling edge of clk, because every chain ends on a
+# negative-level lockup latch, which passes its bit after the falling edge and holds it through the
+# next rising edge.
+set_output_delay {*}$main -clock_fall -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$main -clock_fall -min 0 [get_ports scan_out*]

@@ -333,8 +333,10 @@ section Opcodes and line states, in the RTL and in the models.
        the strip and up again, while placement counts the wire straight
        across the macro. Way 11's hit path crosses three times and misses by
        553 ps on global-route parasitics.
-     - None yet. A density cap on the columns cured the overflow but not the
-       detour. The candidates are a registered reduction of each column's
-       six ways inside the column, which changes B2's timing and needs
-       review, or a placement that keeps every joining gate in the strip.
-     - R10
+     - Each column's six ways are now reduced inside the column (hit, lowest
+       hit way, oldest good way, and for each age whether a good way has
+       reached it), and only about 20 wires join the columns, in the same
+       cycle. The west column wins a hit and an age tie, so the hit way and
+       the victim are as before, and a Yosys proof shows the new lookup equal
+       to the old. The routed bank's setup at SS went from -460.2 to -121.2 ps.
+     - R10, R14

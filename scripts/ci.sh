@@ -70,9 +70,9 @@ echo "ci: $(nproc) cores, starting $(date -u +%H:%M:%S)"
 # Lock
 step lock signoff lock
 
-# Function checks of both levels, beside the flow
+# Function checks and coverage of both levels, beside the flow, coverage since RTL freeze
 echo "ci: running slice_function in the background"
-signoff run signoff/llc_slice.toml --only lock,design,bench,mutants -j 4 --out "$out/signoff_llc_slice" > "$out/slice_function.log" 2>&1 &
+signoff run signoff/llc_slice.toml --only lock,design,bench,mutants,coverage -j 4 --out "$out/signoff_llc_slice" > "$out/slice_function.log" 2>&1 &
 slice_job=$!
 
 # Four-state reset simulation with TCK parked, and its bad case
@@ -94,7 +94,7 @@ signoff_step bank_early signoff/tag_bank.toml --early build/tag_bank/4_1_global_
 signoff_step slice_early signoff/llc_slice.toml --early build/llc_slice/1_synth.v -j 4 --out "$out/signoff_llc_slice_early"
 
 # Function checks of the partition, through the slice's bench
-signoff_step bank_function signoff/tag_bank.toml --only lock,design,bench,mutants -j 4 --out "$out/signoff_tag_bank"
+signoff_step bank_function signoff/tag_bank.toml --only lock,design,bench,mutants,coverage -j 4 --out "$out/signoff_tag_bank"
 
 wait $slice_job
 judge slice_function $?

@@ -2,18 +2,20 @@
 
 module oldest_select
   import llc_pkg::*;
-(
-  input  logic [WAYS-1:0]                 good,
-  input  logic [WAYS-1:0][AGE_WIDTH-1:0]  ages,
-  output logic [WAYS-1:0]                 oldest
+#(
+  parameter int COUNT = WAYS
+) (
+  input  logic [COUNT-1:0]                 good,
+  input  logic [COUNT-1:0][AGE_WIDTH-1:0]  ages,
+  output logic [COUNT-1:0]                 oldest
 );
 
-  logic [WAYS-1:0][WAYS-1:0] ahead;
+  logic [COUNT-1:0][COUNT-1:0] ahead;
 
   // Rank every pair of ways by age, the lower way first on a tie. The ages arrive early and the
   // good flags late, so that only a wide AND follows the error decode.
-  for (genvar way = 0; way < WAYS; way++) begin : g_way
-    for (genvar other = 0; other < WAYS; other++) begin : g_other
+  for (genvar way = 0; way < COUNT; way++) begin : g_way
+    for (genvar other = 0; other < COUNT; other++) begin : g_other
       if (other == way) begin : g_self
         assign ahead[way][other] = 1'b1;
       end else if (way < other) begin : g_lower
@@ -26,7 +28,7 @@ module oldest_select
 
   // Keep the good way ahead of every other good way
   always_comb begin
-    for (int way = 0; way < WAYS; way++) begin
+    for (int way = 0; way < COUNT; way++) begin
       oldest[way] = good[way] && &(ahead[way] | ~good);
     end
   end

@@ -35,6 +35,10 @@ module tag_lookup
   output logic [WAYS-1:0][AGE_WIDTH-1:0]        b3_ages
 );
 
+  localparam int COLUMNS = 2;
+  localparam int COLUMN_WAYS = WAYS / COLUMNS;
+  localparam int AGE_LEVELS = 2 ** AGE_WIDTH;
+
   logic [WAYS-1:0][CODEWORD_WIDTH-1:0] flip;
   logic [WAYS-1:0] single;
   logic [WAYS-1:0] uncorrectable;
@@ -55,9 +59,15 @@ module tag_lookup
   logic [WAYS-1:0] good;
   logic [WAYS-1:0] line_valid;
   logic [WAYS-1:0] hit_request;
-  logic [WAYS-1:0] hit_way;
   logic [WAYS-1:0][AGE_WIDTH-1:0] ages;
   logic [WAYS-1:0][AGE_WIDTH-1:0] kept_ages;
+  logic [COLUMNS-1:0][COLUMN_WAYS-1:0] column_hit_way;
+  logic [COLUMNS-1:0] column_hit;
+  logic [COLUMNS-1:0][COLUMN_WAYS-1:0] column_oldest;
+  logic [COLUMNS-1:0][AGE_LEVELS-1:0] column_age_reached;
+  logic west_older;
+  logic hit;
+  logic [WAYS-1:0] hit_way;
   logic [WAYS-1:0] oldest;
 
   // Classify the injected mask; other masks than one or two bits are not defined
@@ -128,21 +138,51 @@ module tag_lookup
   assign hit_request = line_valid & (tag_buffer_match ? buffer_match : read_match);
   assign good = ~bad;
 
-  // Reduce to the hit way
-  way_priority u_hit (
-    .request (hit_request),
-    .grant   (hit_way)
-  );
-
-  // Rank the good ways by age for the victim choice in B3
+  // Take the buffered ages when they are newer than the B1 read
   assign ages = age_buffer_match ? age_buffer_ages : b2_ages;
   assign kept_ages = age_buffer_select ? age_buffer_ages : b2_ages;
 
-  oldest_select u_oldest (
-    .good,
-    .ages,
-    .oldest
-  );
+  // Reduce each tag column's six ways on its own. The columns stand on either side of two
+  // macros, and a wire between them runs around the macros, so only the column results below
+  // cross: whether the column hits, and for each age whether one of its good ways has reached it.
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_column
+    localparam int FIRST = column * COLUMN_WAYS;
+
+    way_priority #(
+      .COUNT (COLUMN_WAYS)
+    ) u_hit (
+      .request (hit_request[FIRST +: COLUMN_WAYS]),
+      .grant   (column_hit_way[column])
+    );
+
+    assign column_hit[column] = |hit_request[FIRST +: COLUMN_WAYS];
+
+    oldest_select #(
+      .COUNT (COLUMN_WAYS)
+    ) u_oldest (
+      .good   (good[FIRST +: COLUMN_WAYS]),
+      .ages   (ages[FIRST +: COLUMN_WAYS]),
+      .oldest (column_oldest[column])
+    );
+
+    for (genvar level = 0; level < AGE_LEVELS; level++) begin : g_level
+      logic [COLUMN_WAYS-1:0] reached;
+
+      for (genvar way = 0; way < COLUMN_WAYS; way++) begin : g_way
+        assign reached[way] = ages[FIRST + way] >= AGE_WIDTH'(level);
+      end
+
+      assign column_age_reached[column][level] = |(good[FIRST +: COLUMN_WAYS] & reached);
+    end
+  end
+
+  // Join the columns. The west column holds the lower ways, so it wins a hit and an age tie.
+  assign west_older = ~|(column_age_reached[1] & ~column_age_reached[0]);
+
+  assign hit_way = {column_hit_way[1] & {COLUMN_WAYS{!column_hit[0]}}, column_hit_way[0]};
+  assign hit = |column_hit;
+  assign oldest = {column_oldest[1] & {COLUMN_WAYS{!(column_age_reached[0][0] && west_older)}},
+                   column_oldest[0] & {COLUMN_WAYS{west_older}}};
 
   // Register for B3
   always_ff @(posedge clk) begin
@@ -157,7 +197,7 @@ module tag_lookup
     b3_set <= b2_set;
     b3_tag <= b2_tag;
     b3_opcode <= b2_opcode;
-    b3_hit <= |hit_request;
+    b3_hit <= hit;
     b3_hit_way <= hit_way;
     b3_oldest <= oldest;
     b3_line_valid <= line_valid;
