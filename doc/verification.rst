@@ -230,7 +230,8 @@ the slice's RTL around the bank at the bank level:
    signoff run signoff/tag_bank.toml --only lock,design,bench,mutants -j 4 --out DIR
 
 and the same for ``signoff/llc_slice.toml``. The mutant run takes about 7
-minutes for the bank and 20 minutes for the slice on 4 threads. The figures
+minutes for the bank and 20 minutes for the slice on 4 threads. Since RTL
+freeze, CI runs the coverage check beside the mutants at both levels. The figures
 below come from these commands on the final bench.
 
 .. list-table::

@@ -142,3 +142,13 @@ propagated clocks, and the DRC count is the detailed router's.
      - 1
      - 57% with macros
      - r12_bank_route.rst
+   * - R13
+     - llc_slice, on the routed bank's views
+     - clock tree, global and detailed route, final, GDS
+     - -121.4
+     - -9,452
+     - -35.8 SS, -45.2 FF
+     - 0
+     - 0
+     - 72% with banks
+     - r13_top_route.rst
