@@ -256,7 +256,8 @@ one a cycle, and its result leaves through the bank's output registers.
      - Take the buffered row again where the address matches. Decode the
        syndromes, correct the compare results, reduce them to the hit way,
        choose the victim, and test the chosen range against the sampled set's
-       full flags.
+       full flags. Each tag column reduces its own six ways, and only the
+       column results join, the west column winning a hit and an age tie.
    * - B3
      - t+4
      - Compute the new ages, tag and state, encode the written ways and queue
