@@ -152,3 +152,13 @@ propagated clocks, and the DRC count is the detailed router's.
      - 0
      - 72% with banks
      - r13_top_route.rst
+   * - R14
+     - both, sign-off and flat timing; tag_bank on the frozen RTL
+     - sign-off; the frozen bank to GDS in a trial build
+     - -460.2 flat; -121.2 frozen bank
+     - -4,034 frozen bank
+     - -45.2 FF flat; -1.9 FF frozen bank
+     - 0
+     - 1 frozen bank
+     - 57% with macros
+     - r14_signoff_freeze.rst
