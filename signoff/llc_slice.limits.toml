@@ -104,3 +104,9 @@ min = 500
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 40000
+
+# Outline: two rows of four banks of the 53% outline, channels of at most 12 um, the spine and the
+# south and north strips
+[[goal]]
+figure = "die_area_um2"
+max = 262000

@@ -31,3 +31,10 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline, fixed at RTL freeze: cells, taps and macros of the frozen bank (about 11,700 um2 at
+# its routed database) at 53% of the core, with the 1.08 um core margin, within 2%
+[[goal]]
+figure = "die_area_um2"
+min = 22300
+max = 23200
