@@ -101,6 +101,8 @@ module tag_bank
   logic b2_valid;
   logic [SET_BITS-1:0] b2_set;
   logic [TAG_WIDTH-1:0] b2_tag;
+  logic [TAG_WIDTH-1:0] b2_west_tag;
+  logic [TAG_WIDTH-1:0] b2_east_tag;
   logic [OPCODE_WIDTH-1:0] b2_opcode;
   logic [WAYS-1:0][CODEWORD_WIDTH-1:0] b2_codeword;
   logic [WAYS-1:0][TAG_WIDTH-1:0] b2_compare;
@@ -312,6 +314,8 @@ module tag_bank
     .b2_valid,
     .b2_set,
     .b2_tag,
+    .b2_west_tag,
+    .b2_east_tag,
     .b2_opcode,
     .b2_codeword,
     .b2_compare,
@@ -326,6 +330,8 @@ module tag_bank
     .b2_valid,
     .b2_set,
     .b2_tag,
+    .b2_west_tag,
+    .b2_east_tag,
     .b2_opcode,
     .b2_codeword,
     .b2_compare,

@@ -19,6 +19,8 @@ module tag_compare
   output logic                                  b2_valid,
   output logic [SET_BITS-1:0]                   b2_set,
   output logic [TAG_WIDTH-1:0]                  b2_tag,
+  output logic [TAG_WIDTH-1:0]                  b2_west_tag,
+  output logic [TAG_WIDTH-1:0]                  b2_east_tag,
   output logic [OPCODE_WIDTH-1:0]               b2_opcode,
   output logic [WAYS-1:0][CODEWORD_WIDTH-1:0]   b2_codeword,
   output logic [WAYS-1:0][TAG_WIDTH-1:0]        b2_compare,
@@ -79,12 +81,20 @@ module tag_compare
 
   always_ff @(posedge clk) begin
     b2_set <= b1_set;
-    b2_tag <= b1_tag;
     b2_opcode <= b1_opcode;
     b2_codeword <= codeword;
     b2_compare <= compare;
     b2_syndrome <= syndrome;
     b2_ages <= ages;
+  end
+
+  // Copy the tag for each tag column, so that each copy can be placed with its column's compares.
+  // Keep all three registers, because Yosys merges equal flip-flops and would leave one of them.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    b2_tag <= b1_tag;
+    b2_west_tag <= b1_tag;
+    b2_east_tag <= b1_tag;
   end
 
 endmodule

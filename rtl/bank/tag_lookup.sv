@@ -8,6 +8,8 @@ module tag_lookup
   input  logic                                  b2_valid,
   input  logic [SET_BITS-1:0]                   b2_set,
   input  logic [TAG_WIDTH-1:0]                  b2_tag,
+  input  logic [TAG_WIDTH-1:0]                  b2_west_tag,
+  input  logic [TAG_WIDTH-1:0]                  b2_east_tag,
   input  logic [OPCODE_WIDTH-1:0]               b2_opcode,
   input  logic [WAYS-1:0][CODEWORD_WIDTH-1:0]   b2_codeword,
   input  logic [WAYS-1:0][TAG_WIDTH-1:0]        b2_compare,
@@ -39,6 +41,7 @@ module tag_lookup
   localparam int COLUMN_WAYS = WAYS / COLUMNS;
   localparam int AGE_LEVELS = 2 ** AGE_WIDTH;
 
+  logic [COLUMNS-1:0][TAG_WIDTH-1:0] column_tag;
   logic [WAYS-1:0][CODEWORD_WIDTH-1:0] flip;
   logic [WAYS-1:0] single;
   logic [WAYS-1:0] uncorrectable;
@@ -69,6 +72,9 @@ module tag_lookup
   logic hit;
   logic [WAYS-1:0] hit_way;
   logic [WAYS-1:0] oldest;
+
+  // Take each tag column's own copy of the tag
+  assign column_tag = {b2_east_tag, b2_west_tag};
 
   // Classify the injected mask; other masks than one or two bits are not defined
   assign mask_single = |tag_buffer_inject_mask && ~|(tag_buffer_inject_mask & (tag_buffer_inject_mask - CHECK_WIDTH'(1)));
@@ -125,7 +131,7 @@ module tag_lookup
     assign buffer_bad[way] = tag_buffer_inject_way[way] && mask_double;
     assign buffer_corrected[way] = tag_buffer_inject_way[way] && mask_single;
     assign buffer_line_valid[way] = !buffer_bad[way] && buffer_state != STATE_I;
-    assign buffer_match[way] = tag_buffer_row[way][TAG_WIDTH-1:0] == b2_tag;
+    assign buffer_match[way] = tag_buffer_row[way][TAG_WIDTH-1:0] == column_tag[way / COLUMN_WAYS];
     assign buffer_fixed[way] = tag_buffer_row[way] ^ {(buffer_corrected[way] ? tag_buffer_inject_mask : CHECK_WIDTH'(0)), DATA_WIDTH'(0)};
   end
 
