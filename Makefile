@@ -321,7 +321,7 @@ scan-shift: $(BANK)/4_2_scan.odb $(TOP)/4_2_scan.odb
 # Own checks beside sign-off: the four-state reset simulation, seen to fail with the TAP's reset
 # held, flat timing across the hierarchy, one corner and mode a session, and the targets that
 # sign-off does not measure
-.PHONY: fourstate flat-timing targets
+.PHONY: fourstate flat-timing targets equiv
 fourstate:
 	OUT=$(BUILD)/fourstate bash scripts/fourstate.sh
 	! OUT=$(BUILD)/fourstate_case CASE=tests/cases/fourstate_tap_reset_held.sv bash scripts/fourstate.sh > $(BUILD)/fourstate_case.log 2>&1
@@ -340,6 +340,15 @@ flat-timing:
 targets:
 	LEVEL=tag_bank DB=$(BANK)/6_final.odb $(OPENROAD) scripts/check_targets.tcl
 	LEVEL=llc_slice DB=$(TOP)/6_final.odb $(OPENROAD) scripts/check_targets.tcl
+
+# Proof of the bank's RTL against the frozen RTL, seen to fail with a wrong bit in a tag copy
+EQUIV_BASE ?= 75864b8
+equiv:
+	@mkdir -p $(BUILD)/equiv $(BUILD)/equiv_case
+	BASE=$(EQUIV_BASE) OUT=$(BUILD)/equiv $(YOSYS) -q -c scripts/equiv_bank.tcl -l $(BUILD)/equiv/yosys.log
+	! BASE=$(EQUIV_BASE) OUT=$(BUILD)/equiv_case CASE=tests/cases/equiv_west_tag_swapped.patch \
+	  $(YOSYS) -q -c scripts/equiv_bank.tcl -l $(BUILD)/equiv_case/yosys.log > $(BUILD)/equiv_case.log 2>&1
+	@echo "The proof fails with the west tag copy's bits 0 and 1 swapped"
 
 # Pictures of both routed levels, without the supply straps
 .PHONY: pictures

@@ -258,6 +258,8 @@ one a cycle, and its result leaves through the bank's output registers.
        choose the victim, and test the chosen range against the sampled set's
        full flags. Each tag column reduces its own six ways, and only the
        column results join, the west column winning a hit and an age tie.
+       Each column compares the buffered row against its own copy of the
+       request's tag, registered at the end of B1.
    * - B3
      - t+4
      - Compute the new ages, tag and state, encode the written ways and queue

@@ -375,10 +375,11 @@ Checks beside sign-off
 ======================
 
 The sign-off command judges each level by itself and runs the testbench in
-two-state Verilator. Three short checks of the project's own cover what it
+two-state Verilator. Four short checks of the project's own cover what it
 leaves out: a four-state simulation of the resets, timing of the slice flat
-across its banks, and the floorplan and Vt targets that no sign-off check
-measures. Each check prints its steps as it runs, ends with a line that says
+across its banks, the floorplan and Vt targets that no sign-off check
+measures, and a proof that a change of the bank's RTL meant to keep its
+function keeps it. Each check prints its steps as it runs, ends with a line that says
 PASS or FAIL, and exits with a non-zero status on a failure and whenever it
 cannot run (a missing tool, file or report section, or a crash). Each has a
 bad input in ``tests/cases/`` on which it must fail.
@@ -400,11 +401,14 @@ bad input in ``tests/cases/`` on which it must fail.
    * - targets
      - ``LEVEL=tag_bank DB=FILE openroad -exit scripts/check_targets.tcl``
      - ``targets_slvt_swap.tcl`` (bank), ``targets_wide_channel.tcl`` (slice)
+   * - bank equivalence
+     - ``BASE=COMMIT OUT=DIR yosys -q -c scripts/equiv_bank.tcl``
+     - ``equiv_west_tag_swapped.patch``
 
 You give a bad input with ``CASE=tests/cases/NAME``. A Tcl case is sourced
 after the database or the constraints are read. A SystemVerilog case is
 elaborated as a second top beside the four-state testbench and forces a
-signal of it.
+signal of it. A patch case is applied to a copy of the RTL before the proof.
 
 Four-state reset simulation
 ---------------------------
@@ -519,6 +523,37 @@ taps, fill and decap cells.
 with a tolerance of 3 points, as a guard on the floorplan during placement.
 ``scripts/check_targets.tcl`` judges the final figure against the target
 itself, and it leaves out fill and decap cells, which a routed database holds.
+
+Bank equivalence
+----------------
+
+``scripts/equiv_bank.tcl`` proves the bank of the working tree equal to the
+bank of an earlier commit in Yosys. It exports the earlier RTL with
+``git archive``, elaborates each side with ``read_slang``, reads unpacked
+arrays as registers (``--no-implicit-memories``) and flattens it. The macros
+stay black boxes from their Liberty views. ``equiv_make`` then pairs every
+signal that has the same name on both sides, ``equiv_simple -seq 4`` proves
+each pair from its cone over four cycles, and ``equiv_induct -seq 4`` proves
+the rest by induction over the registers. A register that only one side has,
+such as a copy of another register, is allowed, because each pair is proved
+from the pairs of earlier cycles. The script fails when any pair stays
+unproven, so an undecided proof is a failure, and it lists those pairs.
+
+``make equiv`` runs the proof against the frozen RTL (``EQUIV_BASE``, commit
+75864b8) and then with ``equiv_west_tag_swapped.patch``, which swaps two bits
+of the west column's copy of the B2 tag and must fail. The proof takes about
+3 minutes on one thread.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Result
+   * - the bank's per-column B2 tag copies against 75864b8
+     - 50,740 pairs, all proven
+   * - the same with ``equiv_west_tag_swapped.patch``
+     - fails: ``u_lookup.buffer_match`` of ways 0 to 5 unproven
 
 What is not verified yet
 ========================
