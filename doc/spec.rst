@@ -127,10 +127,55 @@ that no transfer completes in a cycle in which its reset is asserted.
 
 The TAP controller, its instruction register and the MBIST control register
 are non-scan flops with an asynchronous clear from ``trst_n``, as IEEE 1149.1
-requires, so they are defined while TCK is parked. The two link stages have no
-reset at all, because the link has no ready and must keep passing flits while
-the slice is in reset. Every other flop in ``clk`` or ``pclk`` is either reset
-or a data register whose content is qualified by a reset valid bit.
+requires, so they are defined while TCK is parked. Release ``trst_n`` with
+``tms`` high, as the standard asks. The controller then stays in
+Test-Logic-Reset, and every register that ``trst_n`` clears keeps its cleared
+value whatever the timing of the release against ``tck``. The two link stages
+have no reset at all, because the link has no ready and must keep passing
+flits while the slice is in reset. Every other flop in ``clk`` or ``pclk`` is
+either reset or a data register whose content is qualified by a reset valid
+bit.
+
+Every signal that passes between the clocks, and every asynchronous reset, is
+made safe by one of the structures in the table below. The sign-off
+configuration lists each of them as a crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals
+     - Direction
+     - Made safe by
+   * - main ready, MBIST running, snapshot and injection acknowledges
+     - ``clk`` to ``pclk``
+     - a two-flop synchronizer for each bit
+   * - snapshot and injection requests
+     - ``pclk`` to ``clk``
+     - a two-flop synchronizer each, in a four-phase handshake
+   * - injection bank and mask, snapshot CLEAR
+     - ``pclk`` to ``clk``
+     - held through the handshake and loaded only on the synchronized request
+   * - snapshot registers
+     - ``clk`` to ``pclk``
+     - static outside the copy cycle, and read only while STATUS bit 1 is 0
+       (interface specification, section Counters)
+   * - MBIST start bit
+     - ``tck`` to ``clk``
+     - a two-flop synchronizer, acted on at its rising edge
+   * - MBIST done
+     - ``clk`` to ``tck``
+     - a two-flop synchronizer
+   * - 56 MBIST fail bits
+     - ``clk`` to ``tck``
+     - loaded as done rises, static while it is 1, and captured only with the
+       synchronized done (interface specification, section TAP and MBIST)
+   * - ``rst_n``, ``presetn``
+     - port to ``clk`` or ``pclk``
+     - a two-flop reset synchronizer. In ``scan_mode`` it is bypassed, and the
+       tester holds the reset steady while it pulses the clocks.
+   * - ``trst_n``
+     - port to ``tck``
+     - the asynchronous clear of the TAP, released with ``tms`` high
 
 The constraints bound the asynchronous paths instead of cutting them. The
 reset pins ``rst_n``, ``presetn`` and ``trst_n`` have a maximum delay of

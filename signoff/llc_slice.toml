@@ -48,6 +48,96 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched on the placed database"
 
+# Status bits from clk into the APB registers, each through a two-flop synchronizer
+# (specification, section Top units)
+[[crossing]]
+scheme = "synchroniser"
+from = ["accept_enable_reg", "inject_ack_reg", "mbist_running_reg", "snapshot_ack_reg"]
+to = ["u_apb_registers.u_status_sync.metastable*"]
+reason = "status levels from clk, each through its own two-flop synchronizer in pclk; no bit is combined with another before it is synchronized"
+
+# Request levels of the snapshot and injection handshakes from pclk into clk
+# (specification, section Top units)
+[[crossing]]
+scheme = "synchroniser"
+from = ["inject_request_reg", "snapshot_request_reg"]
+to = ["u_injection.u_request_sync.metastable*", "u_counters.u_request_sync.metastable*"]
+reason = "request levels of the four-phase handshakes, each through a two-flop synchronizer in clk; the acknowledges return through the status synchronizer"
+
+# MBIST start from the TAP into clk, and done back into tck (specification, sections Top units
+# and MBIST)
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_start_reg"]
+to = ["u_mbist_controller.u_start_sync.metastable*"]
+reason = "the MBIST start level from tck, through a two-flop synchronizer in clk; the controller acts on its synchronized rising edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_done_reg"]
+to = ["u_tap.u_done_sync.metastable*"]
+reason = "the MBIST done level from clk, through a two-flop synchronizer in tck"
+
+# Data held in one domain and taken in the other once a synchronized level says it is stable
+# (specification, sections Clocks, resets and modes and Top units; interface specification,
+# section TAP and MBIST)
+[[crossing]]
+scheme = "qualified"
+from = ["mbist_result*"]
+to = ["u_tap.data_shift*"]
+reason = "the 56 fail bits are loaded in the cycle that done rises and hold while done is 1; the TAP captures them only when the synchronized done is 1 and reads 0 otherwise"
+
+[[crossing]]
+scheme = "qualified"
+from = ["inject_bank*", "inject_mask*"]
+to = ["cfg_inject_valid*", "cfg_inject_mask*"]
+reason = "the bank and mask are written only while no injection is pending and hold through the handshake; clk loads them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["snapshot_clear_reg"]
+to = ["u_counters.count*"]
+reason = "CLEAR is written together with the snapshot request and holds through the handshake; the counters use it only in the copy cycle, on the synchronized request"
+
+# Snapshot read from APB. No synchronized level gates the read, so the register map's rule makes
+# it safe (specification, section Clocks, resets and modes; interface specification, section
+# Counters).
+[[crossing]]
+scheme = "other"
+from = ["snapshot*"]
+to = ["apb_prdata*"]
+reason = "the snapshot registers change only in the copy cycle of a handshake and are static otherwise; software reads them only while STATUS bit 1 is 0, after the handshake has ended"
+
+# Resets released through their two-flop reset synchronizers (specification, section Clocks,
+# resets and modes). MBIST runs with scan_mode low, so the synchronizers are in use there too.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_main_reset.stages*"]
+modes = ["func", "mbist"]
+reason = "rst_n enters only the main reset synchronizer, whose second stage resets the clk registers synchronously"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.stages*"]
+modes = ["func", "mbist"]
+reason = "presetn enters only the APB reset synchronizer, whose second stage resets the pclk registers synchronously"
+
+# Resets in the scan modes (specification, section Clocks, resets and modes)
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["capture", "shift"]
+reason = "scan_mode bypasses both reset synchronizers so that the tester drives the resets; the tester holds rst_n and presetn steady while it pulses the clocks"
+
+# TAP reset (specification, section Clocks, resets and modes)
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.state*", "u_tap.instruction*", "mbist_start_reg", "tdo_reg"]
+reason = "IEEE 1149.1 asynchronous clear of the TAP controller, its instruction, the MBIST start bit and tdo; trst_n rises with tms high, so the controller stays in Test-Logic-Reset and every cleared register keeps its cleared value whatever the release's timing against tck"
+
 # APB inputs without a load
 [[allow]]
 what = "unread_input"
