@@ -251,12 +251,14 @@ $(TOP)/congestion.stamp: $(TOP)/4_place.odb FORCE
 $(TOP)/4_place_congestion.log: $(TOP)/congestion.stamp
 	$(TOP_RUN) $(OPENROAD) flow/congestion.tcl 2>&1 | tee $@
 
-# The slice's chains each take one bank chain, so the slice reads the bank's stitched database
+# The slice's chains each take one bank chain, so the slice reads the bank's stitched database.
+# A second step, at the slice only, gates each bank's scan inputs with scan_en.
 $(TOP)/scan.stamp: $(TOP)/4_place.odb $(BANK)/4_2_scan.odb FORCE
-	$(call refresh,$< $(BANK)/scan_chains.txt flow/settings.tcl flow/scan_stitch.tcl)
+	$(call refresh,$< $(BANK)/scan_chains.txt flow/settings.tcl flow/scan_stitch.tcl flow/llc_slice.scan_gate.tcl)
 
 $(TOP)/4_2_scan.odb $(TOP)/scan_chains.txt &: $(TOP)/scan.stamp
 	$(TOP_RUN) $(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(TOP)/4_2_scan.log
+	$(TOP_RUN) $(OPENROAD) flow/llc_slice.scan_gate.tcl 2>&1 | tee $(TOP)/4_2_scan_gate.log
 
 # Slice clock trees, routing, final views and GDS
 .PHONY: top-cts top-route top-final top-gds
@@ -312,6 +314,7 @@ scan-check: $(BANK)/4_2_scan.odb $(TOP)/4_2_scan.odb
 	! LEVEL=tag_bank DB=$(BANK)/4_2_scan.odb CASE=tests/cases/scan_missing_lockup.tcl $(OPENROAD) scripts/check_scan.tcl > $(BANK)/4_2_scan_lockup.log 2>&1
 	! LEVEL=llc_slice DB=$(TOP)/4_2_scan.odb BANK_DB=$(BANK)/4_2_scan.odb CASE=tests/cases/scan_missing_lockup.tcl $(OPENROAD) scripts/check_scan.tcl > $(TOP)/4_2_scan_lockup.log 2>&1
 	! LEVEL=llc_slice DB=$(TOP)/4_2_scan.odb BANK_DB=$(BANK)/4_2_scan.odb CASE=tests/cases/scan_synchronizer_split.tcl $(OPENROAD) scripts/check_scan.tcl > $(TOP)/4_2_scan_synchronizer.log 2>&1
+	! LEVEL=llc_slice DB=$(TOP)/4_2_scan.odb BANK_DB=$(BANK)/4_2_scan.odb CASE=tests/cases/scan_ungated_bank_input.tcl $(OPENROAD) scripts/check_scan.tcl > $(TOP)/4_2_scan_ungated.log 2>&1
 	@echo "The scan check fails on each bad stitch in tests/cases"
 
 scan-shift: $(BANK)/4_2_scan.odb $(TOP)/4_2_scan.odb

@@ -711,14 +711,21 @@ together with these rules:
   changes clock at most once.
 * The two stages of a reset or status synchronizer follow each other directly
   in a chain, so no chain ends on a first stage.
+* At the slice, each bank's scan input comes through an AND gate with
+  ``scan_en``, which does not invert.
 
 Each bank cuts its flops into four strips of equal count, west to east, and a
 chain runs up the west half of its strip and down the east half, so that it
 starts and ends near the pins. The top cuts its own flops by place into one
 group for each column of two banks and sizes the 32 segments so that every
-chain, with its bank part, has the same length within one flop.
+chain, with its bank part, has the same length within one flop. A second
+step of the slice's scan stage (``flow/llc_slice.scan_gate.tcl``) then puts an
+AND gate with ``scan_en`` beside each of the 32 bank scan inputs. Outside
+shift the banks therefore see 0 there, as they do in RTL when the slice's scan
+inputs are 0, and not the functional flop that ends each top segment.
 ``scripts/check_scan.tcl`` (``make scan-check``) traces each chain on the
-database and checks the balance, the latches and the synchronizers, and
+database and checks the balance, the latches, the synchronizers and the bank
+input gates, and
 ``make scan-shift`` shifts a pattern through every chain of the netlist.
 
 MBIST

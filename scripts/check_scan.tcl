@@ -47,6 +47,9 @@ proc is_passing {master} {
 proc is_latch {master} {
   return [regexp {^(DLL|DHL)} [$master getName]]
 }
+proc is_gate {master} {
+  return [string match AND2* [$master getName]]
+}
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -132,9 +135,17 @@ proc data_source {net} {
   return {}
 }
 
-# Scan elements that a net feeds, through buffers and inverters: scan inputs of flops, lockup
-# latches, a bank's scan input and scan output ports. A flop whose scan input still shares its
-# own D net is not stitched and is skipped when it stands beside a stitched one.
+# An AND gate that passes a bank's scan input while scan_en is high
+proc is_scan_gate {inst} {
+  if {![is_gate [$inst getMaster]]} {
+    return 0
+  }
+  return [expr {[data_source [[$inst findITerm B] getNet]] eq [list port scan_en]}]
+}
+
+# Scan elements that a net feeds, through buffers, inverters and scan input gates: scan inputs of
+# flops, lockup latches, a bank's scan input and scan output ports. A flop whose scan input still
+# shares its own D net is not stitched and is skipped when it stands beside a stitched one.
 proc scan_loads {net depth} {
   set found {}
   foreach bterm [$net getBTerms] {
@@ -155,7 +166,7 @@ proc scan_loads {net depth} {
       lappend found [list latch $inst]
     } elseif {[$master isBlock] && [string match scan_in* $pin]} {
       lappend found [list bank $iterm]
-    } elseif {[is_passing $master] && $depth < 64} {
+    } elseif {([is_passing $master] || ($pin eq "A" && [is_scan_gate $inst])) && $depth < 64} {
       set output [[output_of $inst] getNet]
       if {$output ne "NULL"} {
         lappend found {*}[scan_loads $output [expr {$depth + 1}]]
@@ -302,6 +313,19 @@ for {set n 0} {$n < $chain_count} {incr n} {
       lappend problems "[plain [lindex $previous 1]] on [lindex $previous 2] feeds [plain $name] on $clock without a lockup latch"
     }
     set previous [list $kind $name $clock]
+  }
+
+  # Check that each bank's scan input at the slice comes through a gate with scan_en, so that
+  # it stays at 0 outside shift
+  foreach element $elements {
+    lassign $element kind name clock inst index
+    if {$kind ne "bank"} {
+      continue
+    }
+    set source [data_source [[$inst findITerm scan_in\[$index\]] getNet]]
+    if {[lindex $source 0] ne "inst" || ![is_scan_gate [lindex $source 1]]} {
+      lappend problems "scan_in\[$index\] of [plain $name] is not gated by scan_en"
+    }
   }
 
   # Check the lockup latches at a bank chain's two ends

@@ -42,11 +42,13 @@ sdc = ["constraints/llc_slice.capture.sdc"]
 name = "mbist"
 sdc = ["constraints/llc_slice.mbist.sdc"]
 
+# Hold the scan inputs at 0 as well. The RTL wires them to the banks' scan inputs, which the layout
+# takes through AND gates with scan_en, so both give the banks 0 in functional mode.
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched on the placed database"
+reason = "scan chains are stitched on the placed database, with each bank's scan input gated by scan_en"
 
 # Status bits from clk into the APB registers, each through a two-flop synchronizer
 # (specification, section Top units)
