@@ -185,7 +185,13 @@ directly. The crossings between ``clk`` and ``pclk`` and between ``clk`` and
 ``tck`` are bounded at 909 ps by ``set_max_delay -ignore_clock_latency`` and
 have no hold check (``set_false_path -hold``), so that data qualified by a
 synchronized toggle has settled when the toggle arrives. In ``shift``,
-``clk`` and ``pclk`` are related clocks and have no exception between them.
+``clk`` and ``pclk`` are related clocks. The only exception between them
+leaves out the hold check from ``pclk`` into the D inputs of the two ``clk``
+synchronizers that take the snapshot and injection requests. Both stages of
+each synchronizer stand in a scan chain (see Stitched chains), so in ``shift``
+their flops take SI and the D input is not used. ``make scan-check`` confirms
+that every ``clk`` and ``pclk`` scan flop stands in a chain and shifts on
+``scan_en``.
 
 What a reset of each domain does on its own is stated in the interface
 specification, section Resets.
