@@ -11,10 +11,11 @@ link_design tag_bank
 set_dont_use $dont_use
 read_sdc constraints/tag_bank.func.sdc
 
-# Outline: the plan's 160 x 132 um rounded to whole sites and rows, with a 1.08 um margin that keeps
-# the M5 straps clear of the pins
+# Outline: 160.38 um wide for the macro columns and 525 rows tall for 53% utilization at the routed
+# database (see the specification's Bank outline), with a 1.08 um margin that keeps the M5 straps
+# clear of the pins
 set die_width 160.38
-set die_height 132.3
+set die_height 141.75
 set margin 1.08
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -73,9 +74,12 @@ foreach {left right} $tags {
 }
 
 # Stack age over history in the third pair, and face them with the predictor at the east edge.
+# Leave a gap between age and history, because abutting pin edges gave an M4 spacing violation at
+# the age macro's lowest pin.
+set stack_gap 1.08
 lassign [macro_size $age] array_width array_height
-place_macro -macro_name $age -location [list $x [expr {$tag_y + $array_height}]] -orientation MY
-place_macro -macro_name $history -location [list $x $tag_y] -orientation MY
+place_macro -macro_name $age -location [list $x [expr {$tag_y + $tag_height - $array_height}]] -orientation MY
+place_macro -macro_name $history -location [list $x [expr {$tag_y + $tag_height - 2 * $array_height - $stack_gap}]] -orientation MY
 lassign [macro_size $predictor] predictor_width predictor_height
 place_macro -macro_name $predictor \
   -location [list [expr {$core_right - $predictor_width}] [expr {$tag_y + $tag_height - $predictor_height}]] -orientation R0

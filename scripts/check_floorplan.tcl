@@ -190,6 +190,26 @@ if {$level eq "tag_bank"} {
 verdict macros [expr {[llength $wrong] == 0 && [llength $macros] == $expected}] \
   "[llength $macros] of $expected macros, [llength $wrong] turned wrong [lrange $wrong 0 4]"
 
+# Check the spacing of every macro pair, since abutting pin edges break the M4 spacing rule
+set macro_spacing 1.08
+set closest {}
+set closest_gap 1e9
+for {set i 0} {$i < [llength $macros]} {incr i} {
+  set a [[lindex $macros $i] getBBox]
+  for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+    set b [[lindex $macros $j] getBBox]
+    set dx [expr {max(0, max([$a xMin], [$b xMin]) - min([$a xMax], [$b xMax]))}]
+    set dy [expr {max(0, max([$a yMin], [$b yMin]) - min([$a yMax], [$b yMax]))}]
+    set gap [um [expr {max($dx, $dy)}]]
+    if {$gap < $closest_gap} {
+      set closest_gap $gap
+      set closest "[[lindex $macros $i] getName] and [[lindex $macros $j] getName]"
+    }
+  }
+}
+verdict macro_spacing [expr {[llength $macros] > 1 && $closest_gap >= $macro_spacing - 1e-6}] \
+  [format "closest macros %s, %.2f um apart, at least %.2f um" $closest $closest_gap $macro_spacing]
+
 # Check the plain channels between banks in each row
 if {$level eq "llc_slice"} {
   set channel_limit 12.0

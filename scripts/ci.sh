@@ -88,6 +88,8 @@ step floorplan env LEVEL=tag_bank STAGE=global DB=build/tag_bank/4_1_global_plac
   openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 step_fails floorplan_bad_case env LEVEL=tag_bank STAGE=global DB=build/tag_bank/4_1_global_place.odb \
   CASE=tests/cases/floorplan_turned_macro.tcl openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+step_fails floorplan_abutting_case env LEVEL=tag_bank STAGE=global DB=build/tag_bank/4_1_global_place.odb \
+  CASE=tests/cases/floorplan_abutting_macros.tcl openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # Constraints and taps of both levels before routing
 signoff_step bank_early signoff/tag_bank.toml --early build/tag_bank/4_1_global_place.odb -j 4 --out "$out/signoff_tag_bank_early"
