@@ -749,7 +749,7 @@ interface specification, section TAP and MBIST.
 Floorplan and clocking
 ======================
 
-The slice is a rectangle of 690 x 350.1 um, with the banks in two rows of four
+The slice is a rectangle of 690 x 370.35 um, with the banks in two rows of four
 around an east-west spine. The coordinates below are in um from the slice's
 south-west corner, and Sizes and margins derives them. The bank columns are
 given at their nominal positions, before the bank origins snap to the site
@@ -768,21 +768,21 @@ grid.
      - APB registers, TAP, MBIST controller, clock root, south pins
    * - lower bank row
      - 6.24 + 172.38k to 166.62 + 172.38k, k = 0 to 3
-     - 35 to 167.3
+     - 35 to 176.75
      - banks 0 to 3, mirrored about the x axis (MX)
    * - spine
      - 0 to 690
-     - 167.3 to 207.8
+     - 176.75 to 218.6
      - ingress at the west end, request bus, link stages at about x = 230
        and x = 460, training arbiter, in-flight queue and egress at the centre
    * - upper bank row
      - 6.24 + 172.38k to 166.62 + 172.38k, k = 0 to 3
-     - 207.8 to 340.1
+     - 218.6 to 360.35
      - banks 4 to 7, unrotated (R0)
    * - north strip
      - 0 to 690
-     - 340.1 to 350.1
-     - response port buffers
+     - 360.35 to 370.35
+     - result output registers and port buffers
 
 The bank's pins lie on its south edge, so the lower banks are mirrored to make
 every bank's pins face the spine. Each bank is surrounded by a 1.08 um
@@ -791,7 +791,18 @@ the east and west strips beside the bank rows: they keep the top's logic out
 and let repair buffers in. The central channel (x = 339 to 351) carries the
 clock trunk.
 
-The bank is 160.38 x 132.3 um, on the site grid, with a 1.08 um margin between
+The floorplan places two groups of registers by hand before global placement.
+The link's first stage, 297 registers, stands as a block centred at x = 230
+and the second stage at x = 460, each in the middle of the spine, 15 registers
+wide and 20 rows tall with a free row and a free register width between
+registers, in bit order from the spine's south edge. Each span of the link
+(west port to the first stage, stage to stage, second stage to east port) is
+then about 230 um of buffered wire. Each result output's register stands in the
+north strip under its pin, so that the long wire over the upper banks comes
+before the register and the output leaves it directly. Legalization may move
+these registers by a few sites.
+
+The bank is 160.38 x 141.75 um, on the site grid, with a 1.08 um margin between
 its outline and its core so that the M5 supply straps stay clear of the pins.
 In the bank's own orientation the four tag macros stand against the north
 edge, away from the spine, in two facing pairs. The kit places every macro pin
@@ -799,9 +810,12 @@ on the macro's long west edge on M4, so the west macro of each pair is flipped
 about the y axis (MY) and the east macro is not (R0). Both pin edges then face
 the 20 um column between them, which holds the raw-row registers, syndrome and
 compare logic of those six ways. At the east edge the age macro stands above
-the history macro, both MY, and faces the predictor (R0) at the top of the east
-edge across a 24.1 um column that holds the sampler. The pipeline control, the
-write buffers and the port registers fill the strip of about 46 um along the
+the history macro, both MY, with a 1.08 um gap between them, and faces the
+predictor (R0) at the top of the east edge across a 24.1 um column that holds
+the sampler. The gap keeps the age macro's lowest pin clear of the history
+macro, which abutting it broke the M4 spacing rule, and the floorplan check
+holds every pair of macros at least 1.08 um apart. The pipeline control, the
+write buffers and the port registers fill the strip of about 56 um along the
 south edge. Placement blockages keep cells 2.0 um clear of each macro's east
 and west edges, where its pins are reached, and 1.08 um clear of its north and
 south edges.
@@ -948,10 +962,20 @@ tag pairs of 16.72 + 20 + 16.72 = 53.44 um, a third pair of
 the core's 158.22 um, so the outline is 160.38 um wide. The third column takes
 whatever the other columns and the gaps leave. The height then follows as
 area / 160.38: 131.8 um at the low end and 140.0 um at the high end. The
-outline is 160.38 x 132.3 um (21,218 um2), on whole sites and rows. Of the
-core's 130.14 um height, 84 um are macros and about 46 um the strip along the
-spine. At RTL freeze the height is set from the placed and repaired cell area
-by the same formula, and the utilization target joins the sign-off limits.
+first outline was 160.38 x 132.3 um (21,218 um2).
+
+At RTL freeze the height was set again from the frozen bank routed in a trial
+build (R14): its cells, taps and macros cover about 11,700 um2. At 53% the
+core must hold 11,700 / 0.53 = 22,075 um2, and with the core 158.22 um wide
+that is 139.5 um of core height, or 141.7 um of outline with both margins.
+Rounded up to whole rows of 0.27 um, the outline is 160.38 x 141.75 um
+(22,734 um2, core 158.22 x 139.59 um = 22,086 um2). Of the core's height,
+84 um are macros and about 56 um the strip along the spine, which gains the
+whole growth. The width stays, so the slice keeps its width and its channels,
+and the two bank rows stay two rows of four. ``make targets`` measures the
+utilization on the final routed database (``6_final.odb``), counting cells,
+taps and macros but not fill or decap cells, and the target is 53% within half
+a point there.
 
 The placed bank (R05) holds 26,979 cells and 2,826 taps in 4,065 um2, 56% of
 the core, with 22% of its cells LVT. The bank must route, so the global route
@@ -1013,13 +1037,16 @@ Slice outline and channels
 * Width: 6.26 + 4 x 160.38 + 3 x 11.988 + 6.26 = 690 um. The strips of 6.26 um
   at the west and east edges hold the pin buffers of the ports outside the
   spine.
-* Height: 35 (south strip) + 132.3 (lower banks) + 40.5 (spine) + 132.3
-  (upper banks) + 10 (north strip) = 350.1 um.
-* Aspect ratio 690 / 350.1 = 1.97.
+* Height: 35 (south strip) + 141.75 (lower banks) + 41.85 (spine) + 141.75
+  (upper banks) + 10 (north strip) = 370.35 um.
+* Area 690 x 370.35 = 255,542 um2, within the 262,000 um2 that the outline
+  allows.
+* Aspect ratio 690 / 370.35 = 1.86.
 
-The spine is 40.5 um rather than 40, so that the middles of the two bank rows
-lie 172.8 um apart, exactly 32 pitches of the M6 straps, and an M6 pair crosses
-every bank's supply pins at their middle (see Power grid).
+The spine is 41.85 um rather than 40, so that the middles of the two bank rows
+lie 183.6 um apart, exactly 34 pitches of the M6 straps, and an M6 pair crosses
+every bank's supply pins at their middle (see Power grid). The floorplan
+derives the spine from the bank's height in this way.
 
 The banks fix the width, and a 2:1 outline then leaves about 85 um of height
 beyond the two bank rows. The spine, the south strip and the north strip hold

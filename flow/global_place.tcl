@@ -132,6 +132,13 @@ foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
+# Release the registers that the floorplan placed by hand, so that legalisation and repair may
+# adjust them
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [string match SDF* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 write_db $out/4_1_global_place.odb
 
 # Report timing at the slow corner

@@ -29,15 +29,16 @@ set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 
 # Outline: 690 um wide, with two rows of four banks, 12 um channels, a spine between the rows, a
-# 35 um strip along the south edge and a 10 um strip along the north edge. The spine is 40.5 um
-# rather than 40, so that the two rows' bank centres lie a whole number of 5.4 um M6 pitches apart.
+# 35 um strip along the south edge and a 10 um strip along the north edge. The spine is at least
+# 40 um and as much more as puts the two rows' bank centres a whole number of 5.4 um M6 pitches
+# apart (41.85 um for banks 141.75 um tall).
 # A 1.08 um margin keeps the supply straps clear of the pins. The channel is 222 sites (11.988 um)
 # and the east and west strips are whole sites, so that the banks need no snapping, which widened
 # a 12.0 um channel to 12.04 um.
 set die_width 690.0
 set site_width 0.054
 set channel [expr {floor(12.0 / $site_width) * $site_width}]
-set spine 40.5
+set spine [expr {ceil(($bank_height + 40.0) / 5.4 - 1e-6) * 5.4 - $bank_height}]
 set south_strip 35.0
 set north_strip 10.0
 set edge_strip [expr {round(($die_width - 4 * $bank_width - 3 * $channel) / 2 / $site_width) * $site_width}]
@@ -151,6 +152,143 @@ spread_pins [port_names {pclk presetn apb_psel apb_penable apb_pwrite apb_paddr*
 
 # Scan flip-flops
 swap_scan_flops
+
+# Find free sites for hand-placed registers. Each register takes the row's orientation and keeps
+# clear of the taps and of the registers placed before it.
+set site_width_dbu [expr {int(round($site_width * $dbu))}]
+proc rows_between {low high} {
+  global dbu
+  set found {}
+  foreach row [[ord::get_db_block] getRows] {
+    set y [lindex [$row getOrigin] 1]
+    set height [[$row getSite] getHeight]
+    if {$y >= $low * $dbu && $y + $height <= $high * $dbu} {
+      lappend found [list $y $row]
+    }
+  }
+  return [lsort -integer -index 0 $found]
+}
+
+proc occupied {y} {
+  set spans {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMin] <= $y && [$box yMax] > $y} {
+      lappend spans [list [$box xMin] [$box xMax]]
+    }
+  }
+  return $spans
+}
+
+proc place_register {inst row x} {
+  global site_width_dbu occupancy
+  set y [lindex [$row getOrigin] 1]
+  set width [[$inst getMaster] getWidth]
+  set row_x [lindex [$row getOrigin] 0]
+  set x [expr {$row_x + int(round(double($x - $row_x) / $site_width_dbu)) * $site_width_dbu}]
+  if {![dict exists $occupancy $y]} {
+    dict set occupancy $y [occupied $y]
+  }
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach span [dict get $occupancy $y] {
+      if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+        set x [expr {$row_x + int(ceil(double([lindex $span 1] - $row_x) / $site_width_dbu)) * $site_width_dbu}]
+        set moved 1
+      }
+    }
+  }
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  dict lappend occupancy $y [list $x [expr {$x + $width}]]
+}
+set occupancy [dict create]
+
+# Find a register bank by name, in bit order
+proc registers_named {pattern count} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp $pattern $name -> index]} {
+      lappend found [list [expr {$index eq "" ? -1 : $index}] $inst]
+    }
+  }
+  if {[llength $found] != $count} {
+    error "expected $count registers matching $pattern, found [llength $found]"
+  }
+  set registers {}
+  foreach item [lsort -integer -index 0 $found] {
+    lappend registers [lindex $item 1]
+  }
+  return $registers
+}
+
+# Place the link's two register stages inside the spine, the first near a third and the second
+# near two thirds of the width, as blocks of 20 rows with a free row and a free register width
+# between registers, in bit order from the spine's south edge, so that the port-to-stage,
+# stage-to-stage and stage-to-port spans are each about 230 um of buffered wire.
+set link_rows 20
+set link_columns 15
+set spine_rows [rows_between [expr {$spine_bottom + $halo + 0.27}] [expr {$spine_top - $halo - 0.27}]]
+set first_row [expr {([llength $spine_rows] - 2 * $link_rows) / 2}]
+foreach {stage fraction} {link_middle 1 link_out 2} {
+  set registers [registers_named "^${stage}_(?:flit\\\[(\\d+)\\\]|valid())_reg\$" 297]
+  set pitch [expr {2 * [[[lindex $registers 0] getMaster] getWidth]}]
+  set left [expr {int($die_width * $fraction / 3.0 * $dbu) - $link_columns * $pitch / 2}]
+  set index 0
+  foreach inst $registers {
+    set row [lindex $spine_rows [expr {$first_row + 2 * ($index / $link_columns)} ] 1]
+    place_register $inst $row [expr {$left + ($index % $link_columns) * $pitch}]
+    incr index
+  }
+  puts "Placed the $stage stage's [llength $registers] registers at [format %.0f [expr {$left / double($dbu)}]] um"
+}
+
+# Place each result output's register in the north strip, under its pin, alternating between the
+# strip's two top rows, so that the long wire over the upper banks lies before the register
+proc port_register {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match SDF* $master] || [string match DFF* $master]} {
+      return $driver
+    }
+    if {![regexp {^(INV|BUF)} $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+set north_rows [rows_between [expr {$die_height - $north_strip + $halo}] [expr {$die_height - $margin}]]
+set north_rows [lrange $north_rows end-1 end]
+set placed 0
+foreach name [port_names {rsp_valid rsp_hit rsp_way* rsp_state* rsp_victim_valid rsp_victim_way* rsp_victim_state* rsp_victim_tag* rsp_error* rsp_opcode* rsp_addr*}] {
+  set inst [port_register $name]
+  if {$inst eq ""} {
+    error "no register drives the output $name"
+  }
+  set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set row [lindex $north_rows [expr {$placed % 2}] 1]
+  place_register $inst $row [expr {$pin_x - [[$inst getMaster] getWidth] / 2}]
+  incr placed
+}
+puts "Placed $placed result registers under their pins"
 
 # Save the floorplan
 report_design_area
