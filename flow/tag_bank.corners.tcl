@@ -47,3 +47,17 @@ proc report_stage {stage} {
   close $file
   puts [join $lines \n]
 }
+
+# Estimate parasitics with the platform's values, then set the bank's own values for the routing
+# layers. They are fitted to the extracted bank on its global route's wire lengths, because the
+# global router counts M2 about 1.7 times as long as the detailed route draws it, the detailed
+# router moves about a fifth more length onto M4, and the platform's M2 and M3 resistances lie
+# 55% and 16% above the extraction rules. Placement estimates use set_wire_rc and do not change.
+proc set_parasitics {} {
+  global platform
+  source $platform/setRC.tcl
+  set_layer_rc -layer M2 -resistance 3.30E-02 -capacitance 1.95E-01
+  set_layer_rc -layer M3 -resistance 3.00E-02 -capacitance 1.54E-01
+  set_layer_rc -layer M4 -resistance 2.40E-02 -capacitance 2.10E-01
+  set_layer_rc -layer M5 -resistance 1.90E-02 -capacitance 1.72E-01
+}
