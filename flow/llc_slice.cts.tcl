@@ -338,6 +338,13 @@ estimate_parasitics -placement
 report_clock_tree 4_3_cts
 report_stage 4_3_cts_aligned
 
+# Hold the clock nets, because repair otherwise puts wire buffers on the trunks
+set clock_nets [clock_network_nets]
+foreach net $clock_nets {
+  $net setDoNotTouch 1
+}
+puts "Holding [llength $clock_nets] clock nets from repair"
+
 # Repair slew and capacitance on the new nets, then setup. Keep the repeaters on long wires, of
 # which setup repair here once removed 382 from the link.
 step "Repairing setup"
@@ -351,6 +358,9 @@ report_stage 4_3_cts_setup
 # worse than the banks' timing models do.
 step "Repairing hold"
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+foreach net $clock_nets {
+  $net setDoNotTouch 0
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -33,8 +33,12 @@ foreach corner {SS FF} {
   read_spef -corner $corner $out/5_1_global_route_$corner.spef
 }
 
-# Repair slew and capacitance on the routed wires
+# Repair slew and capacitance on the routed wires, with the clock nets held
 step "Repairing the design"
+set clock_nets [clock_network_nets]
+foreach net $clock_nets {
+  $net setDoNotTouch 1
+}
 repair_design
 
 # Repair setup, then hold with the margin that the tree stage used. Keep the repeaters on long
@@ -43,6 +47,9 @@ repair_design
 step "Repairing timing"
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+foreach net $clock_nets {
+  $net setDoNotTouch 0
+}
 detailed_placement
 check_placement -verbose
 

@@ -72,3 +72,38 @@ proc set_parasitics {} {
   global platform
   source $platform/setRC.tcl
 }
+
+# Find the clock nets from the clock ports through buffers, inverters and clock gates to the sinks
+proc clock_network_nets {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set queue {}
+  foreach port {clk pclk tck} {
+    set bterm [$block findBTerm $port]
+    if {$bterm ne "NULL"} {
+      lappend queue [$bterm getNet]
+    }
+  }
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $found [$net getName]]} {
+      continue
+    }
+    dict set found [$net getName] $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {![$iterm isInputSignal] || !([regexp {^(BUF|INV|HB)} $master] || ([string match ICG* $master] && $pin eq "CLK"))} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
