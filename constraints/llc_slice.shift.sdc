@@ -26,6 +26,11 @@ source constraints/llc_slice.sdc
 # flops take SI and the D input is not used.
 set_false_path -hold -from [get_clocks pclk] -to [get_pins {u_injection.u_request_sync.metastable_reg/D u_counters.u_request_sync.metastable_reg/D}]
 
+# Leave out the hold check from pclk into the D inputs of the clk registers that take the APB's
+# injection settings and the counters' clear, for the same reason: each stands in a scan chain, so
+# in shift it takes SI. Functionally each is qualified by a synchronized request.
+set_false_path -hold -from [get_clocks pclk] -to [get_pins {cfg_inject_mask*_reg/D cfg_inject_valid*_reg/D u_counters.count*_reg/D}]
+
 # Bound the crossings between clk and tck to one functional clk period, so that the MBIST fail
 # bits have settled when the synchronized done reaches the TAP.
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck] 909

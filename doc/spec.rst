@@ -185,11 +185,13 @@ directly. The crossings between ``clk`` and ``pclk`` and between ``clk`` and
 ``tck`` are bounded at 909 ps by ``set_max_delay -ignore_clock_latency`` and
 have no hold check (``set_false_path -hold``), so that data qualified by a
 synchronized toggle has settled when the toggle arrives. In ``shift``,
-``clk`` and ``pclk`` are related clocks. The only exception between them
-leaves out the hold check from ``pclk`` into the D inputs of the two ``clk``
-synchronizers that take the snapshot and injection requests. Both stages of
-each synchronizer stand in a scan chain (see Stitched chains), so in ``shift``
-their flops take SI and the D input is not used. ``make scan-check`` confirms
+``clk`` and ``pclk`` are related clocks. The exceptions between them leave
+out the hold check from ``pclk`` into the D inputs of the two ``clk``
+synchronizers that take the snapshot and injection requests, and into the D
+inputs of the ``clk`` registers that take the APB's injection settings
+(``cfg_inject_mask``, ``cfg_inject_valid``) and the counters' clear
+(``u_counters.count``). Each of these flops stands in a scan chain (see
+Stitched chains), so in ``shift`` it takes SI and the D input is not used. ``make scan-check`` confirms
 that every ``clk`` and ``pclk`` scan flop stands in a chain and shifts on
 ``scan_en``.
 
