@@ -44,7 +44,7 @@ TOP_RUN = LEVEL=llc_slice OUT=$(TOP) THREADS=$(THREADS) BANK_VIEWS=$(BANK)/views
 
 .PHONY: all flow bank top model FORCE
 .PHONY: bank-synth bank-floorplan bank-pdn bank-global-place bank-place bank-congestion bank-scan bank-abstract
-.PHONY: bank-cts bank-route bank-final bank-views
+.PHONY: bank-cts bank-route bank-eco bank-final bank-views
 .PHONY: top-synth top-floorplan top-pdn top-ir top-global-place top-place top-congestion top-scan ci-place
 
 all: flow
@@ -69,6 +69,7 @@ bank-congestion: $(BANK)/4_place_congestion.log
 bank-scan: $(BANK)/4_2_scan.odb
 bank-cts: $(BANK)/5_cts.odb
 bank-route: $(BANK)/6_2_route.odb
+bank-eco: $(BANK)/6_3_eco.odb
 bank-final: $(BANK)/6_final.odb $(BANK)/6_final.gds
 bank-views: $(BANK_HANDOFF)
 bank-abstract: $(BANK_ABSTRACT)
@@ -158,7 +159,15 @@ $(BANK)/6_2_route.odb: $(BANK)/detail_route.stamp
 	$(BANK_RUN) $(OPENROAD) flow/tag_bank.detail_route.tcl 2>&1 | tee $(BANK)/6_2_route.log
 	@grep -E "Number of violations" $(BANK)/6_2_route.log | tail -1
 
-$(BANK)/final.stamp: $(BANK)/6_2_route.odb FORCE
+# Repair setup, hold, slew and capacitance on the routed and extracted database, then route the
+# changed nets again
+$(BANK)/eco.stamp: $(BANK)/6_2_route.odb FORCE
+	$(call refresh,$< $(BANK_STAGE) flow/eco.tcl $(BANK_SDC))
+
+$(BANK)/6_3_eco.odb: $(BANK)/eco.stamp
+	$(BANK_RUN) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BANK)/6_3_eco.log
+
+$(BANK)/final.stamp: $(BANK)/6_3_eco.odb FORCE
 	$(call refresh,$< $(BANK_STAGE) flow/tag_bank.final.tcl $(BANK_SDC))
 
 $(BANK)/6_final.odb $(BANK)/6_final.def $(BANK)/6_final.v $(BANK)/6_final.sdc $(BANK_SPEF) &: $(BANK)/final.stamp
@@ -261,9 +270,10 @@ $(TOP)/4_2_scan.odb $(TOP)/scan_chains.txt &: $(TOP)/scan.stamp
 	$(TOP_RUN) $(OPENROAD) flow/llc_slice.scan_gate.tcl 2>&1 | tee $(TOP)/4_2_scan_gate.log
 
 # Slice clock trees, routing, final views and GDS
-.PHONY: top-cts top-route top-final top-gds
+.PHONY: top-cts top-route top-eco top-final top-gds
 top-cts: $(TOP)/4_3_cts.odb
 top-route: $(TOP)/5_2_route.odb
+top-eco: $(TOP)/5_3_eco.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
 
@@ -290,7 +300,13 @@ $(TOP)/detail_route.stamp: $(TOP)/5_1_global_route.odb FORCE
 $(TOP)/5_2_route.odb: $(TOP)/detail_route.stamp
 	$(TOP_RUN) $(OPENROAD) flow/llc_slice.detail_route.tcl 2>&1 | tee $(TOP)/5_2_route.log
 
-$(TOP)/final.stamp: $(TOP)/5_2_route.odb FORCE
+$(TOP)/eco.stamp: $(TOP)/5_2_route.odb FORCE
+	$(call refresh,$< $(BANK_VIEWS) $(TOP_STAGE) flow/eco.tcl $(TOP_SDC))
+
+$(TOP)/5_3_eco.odb: $(TOP)/eco.stamp
+	$(TOP_RUN) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/5_3_eco.log
+
+$(TOP)/final.stamp: $(TOP)/5_3_eco.odb FORCE
 	$(call refresh,$< $(BANK_VIEWS) $(TOP_STAGE) flow/llc_slice.final.tcl $(TOP_SDC))
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final_SS.spef $(TOP)/6_final_FF.spef &: $(TOP)/final.stamp

@@ -4,7 +4,7 @@ source flow/settings.tcl
 source flow/llc_slice.corners.tcl
 
 read_corner_views {SS FF}
-read_db $out/5_2_route.odb
+read_db $out/5_3_eco.odb
 read_built_constraints
 
 # Fill the gaps in the rows with filler cells of each threshold voltage alone, because decap

@@ -3,7 +3,7 @@
 source flow/settings.tcl
 source flow/tag_bank.corners.tcl
 
-read_db $out/6_2_route.odb
+read_db $out/6_3_eco.odb
 read_corner_views {SS FF}
 
 # Fill the empty sites, decaps first

@@ -1,0 +1,159 @@
+# Repair on the routed database
+
+source flow/settings.tcl
+source flow/$level.corners.tcl
+
+set route_db [dict get {tag_bank 6_2_route llc_slice 5_2_route} $level]
+set eco_db [dict get {tag_bank 6_3_eco llc_slice 5_3_eco} $level]
+set top_layer [dict get {tag_bank M5 llc_slice M7} $level]
+
+read_corner_views {SS FF}
+read_db $out/$route_db.odb
+read_built_constraints
+if {$level eq "llc_slice"} {
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# Extract the routed wires and read them at both corners
+proc extract_corners {name} {
+  global out platform
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/${name}.spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $out/${name}.spef
+  }
+}
+
+step "Extracting the routed database"
+extract_corners ${eco_db}_before
+report_stage ${eco_db}_before
+report_check_types -max_slew -max_capacitance -violators > $out/${eco_db}_before_electrical.rpt
+
+# Remember each cell's master and place, and each net's pins
+set block [ord::get_db_block]
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Name a master's footprint. A swap between threshold voltages keeps the footprint, the place and
+# the wires.
+proc footprint {master} {
+  return [regsub {_ASAP7_75t_[RLS]+$} $master {}]
+}
+
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set before_nets [$net getName] [net_pins $net]
+}
+
+# Repair slew and capacitance, then setup at SS, then hold at FF without breaking setup. The
+# resizer keeps the extracted parasitics of the nets that it leaves alone and needs the wire
+# estimates only to size new repeaters.
+set_parasitics
+set clock_nets [clock_network_nets]
+foreach net $clock_nets {
+  $net setDoNotTouch 1
+}
+step "Repairing slew and capacitance"
+repair_design -slew_margin 10 -cap_margin 10
+step "Repairing setup"
+repair_timing -setup -repair_tns 100 -skip_buffer_removal -max_passes 200
+step "Repairing hold"
+repair_timing -hold -hold_margin 8 -max_buffer_percent 5
+foreach net $clock_nets {
+  $net setDoNotTouch 0
+}
+
+# Legalize the new and resized cells alone, holding every other cell where it is
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_cells $name] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[footprint [lindex [dict get $before_cells $name] 0]] eq [footprint [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Take the wires off every net whose pins changed or whose cells moved or changed footprint
+set touched [dict create]
+set added 0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [footprint [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]]
+  if {![dict exists $before_cells $name]} {
+    incr added
+  } else {
+    lassign [dict get $before_cells $name] master location orient
+    if {[list [footprint $master] $location $orient] eq $now} {
+      continue
+    }
+    incr changed
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+set removed [expr {[dict size $before_cells] - ([llength [$block getInsts]] - $added)}]
+puts "ECO: $added cells added, $changed resized or moved, $removed removed, [dict size $touched] nets to route again"
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+# Route the touched nets again in detail. Global routing is not repeated: an incremental global
+# route on a database read from disk routed every net again and gave every net new guides.
+if {[dict size $touched]} {
+  step "Routing the changes"
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+  detailed_route -output_drc $out/${eco_db}_drc.rpt -verbose 1
+}
+check_antennas -report_file $out/${eco_db}_antennas.rpt
+if {![design_is_routed]} {
+  error "the design has unrouted nets after the ECO"
+}
+write_db $out/$eco_db.odb
+
+# Extract again and report what the round gained
+step "Extracting after repair"
+extract_corners ${eco_db}_after
+report_stage $eco_db
+report_check_types -max_slew -max_capacitance -violators > $out/${eco_db}_electrical.rpt
