@@ -29,6 +29,7 @@ BANK_ABSTRACT = $(BANK)/tag_bank.lef $(BANK)/tag_bank_SS.lib $(BANK)/tag_bank_TT
 BANK_VIEWS = $(BANK)/views/tag_bank.lef $(BANK)/views/tag_bank_SS.lib $(BANK)/views/tag_bank_TT.lib $(BANK)/views/tag_bank_FF.lib
 CORNERS = SS TT FF
 BANK_SPEF = $(foreach corner,$(CORNERS),$(BANK)/6_final_$(corner).spef)
+TOP_SPEF = $(foreach corner,$(CORNERS),$(TOP)/6_final_$(corner).spef)
 BANK_HANDOFF = $(addprefix $(BANK)/views/,tag_bank.gds tag_bank.lef tag_bank.v tag_bank.sdc) \
   $(foreach corner,$(CORNERS),$(BANK)/views/tag_bank_$(corner).lib $(BANK)/views/tag_bank_$(corner).spef)
 
@@ -309,7 +310,7 @@ $(TOP)/5_3_eco.odb: $(TOP)/eco.stamp
 $(TOP)/final.stamp: $(TOP)/5_3_eco.odb FORCE
 	$(call refresh,$< $(BANK_VIEWS) $(TOP_STAGE) flow/llc_slice.final.tcl $(TOP_SDC))
 
-$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final_SS.spef $(TOP)/6_final_FF.spef &: $(TOP)/final.stamp
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP_SPEF) &: $(TOP)/final.stamp
 	$(TOP_RUN) $(OPENROAD) flow/llc_slice.final.tcl 2>&1 | tee $(TOP)/6_final.log
 
 # Stream the slice with the cells' GDS and the bank's own GDS merged in. The kit has no layout for
@@ -320,22 +321,49 @@ $(TOP)/gds.stamp: $(TOP)/6_final.def $(BANK_HANDOFF) FORCE
 $(TOP)/6_final.gds: $(TOP)/gds.stamp
 	OUT=$(TOP) BANK_VIEWS=$(BANK)/views BANK_GDS=$(BANK)/views/tag_bank.gds ALLOW_EMPTY="fake.*" $(KLAYOUT_PYTHON) flow/llc_slice.gds.py 2>&1 | tee $(TOP)/6_final_gds.log
 
-# Scan checks: chain balance, lockup latches and synchronizers on the stitched databases, each
-# seen to fail on a bad stitch, then a shift simulation through every chain
-.PHONY: scan-check scan-shift
-scan-check: $(BANK)/4_2_scan.odb $(TOP)/4_2_scan.odb
-	LEVEL=tag_bank DB=$(BANK)/4_2_scan.odb $(OPENROAD) scripts/check_scan.tcl 2>&1 | tee $(BANK)/4_2_scan_check.log
-	LEVEL=llc_slice DB=$(TOP)/4_2_scan.odb BANK_DB=$(BANK)/4_2_scan.odb $(OPENROAD) scripts/check_scan.tcl 2>&1 | tee $(TOP)/4_2_scan_check.log
-	! LEVEL=tag_bank DB=$(BANK)/4_2_scan.odb CASE=tests/cases/scan_unbalanced_chain.tcl $(OPENROAD) scripts/check_scan.tcl > $(BANK)/4_2_scan_unbalanced.log 2>&1
-	! LEVEL=tag_bank DB=$(BANK)/4_2_scan.odb CASE=tests/cases/scan_missing_lockup.tcl $(OPENROAD) scripts/check_scan.tcl > $(BANK)/4_2_scan_lockup.log 2>&1
-	! LEVEL=llc_slice DB=$(TOP)/4_2_scan.odb BANK_DB=$(BANK)/4_2_scan.odb CASE=tests/cases/scan_missing_lockup.tcl $(OPENROAD) scripts/check_scan.tcl > $(TOP)/4_2_scan_lockup.log 2>&1
-	! LEVEL=llc_slice DB=$(TOP)/4_2_scan.odb BANK_DB=$(BANK)/4_2_scan.odb CASE=tests/cases/scan_synchronizer_split.tcl $(OPENROAD) scripts/check_scan.tcl > $(TOP)/4_2_scan_synchronizer.log 2>&1
-	! LEVEL=llc_slice DB=$(TOP)/4_2_scan.odb BANK_DB=$(BANK)/4_2_scan.odb CASE=tests/cases/scan_ungated_bank_input.tcl $(OPENROAD) scripts/check_scan.tcl > $(TOP)/4_2_scan_ungated.log 2>&1
+# Scan checks: chains, balance, placement order, lockup latches and synchronizers on the stitched
+# or the final databases against the chain descriptions, each check seen to fail on a bad stitch,
+# then a shift simulation through every chain
+.PHONY: scan-check scan-check-final scan-shift scan-shift-final
+SCAN_CHECK = $(OPENROAD) scripts/check_scan.tcl
+BANK_SCAN_CASES = scan_unbalanced_chain scan_missing_lockup scan_shuffled_order scan_lockup_moved \
+  scan_swapped_neighbours scan_inverter_added scan_stray_latch
+TOP_SCAN_CASES = scan_missing_lockup scan_synchronizer_split scan_bank_chain_crossed scan_ungated_bank_input
+
+# Check both levels' chains on one stage's databases, named by $(1), and every bad stitch
+define scan_check
+	LEVEL=tag_bank DB=$(BANK)/$(1).odb CHAIN_FILE=$(BANK)/scan_chains.txt SUMMARY=$(BANK)/$(1)_scan_summary.txt \
+	  $(SCAN_CHECK) 2>&1 | tee $(BANK)/$(1)_scan_check.log
+	LEVEL=llc_slice DB=$(TOP)/$(1).odb BANK_DB=$(BANK)/$(1).odb CHAIN_FILE=$(TOP)/scan_chains.txt \
+	  SUMMARY=$(TOP)/$(1)_scan_summary.txt $(SCAN_CHECK) 2>&1 | tee $(TOP)/$(1)_scan_check.log
+	for case in $(BANK_SCAN_CASES); do \
+	  LEVEL=tag_bank DB=$(BANK)/$(1).odb CHAIN_FILE=$(BANK)/scan_chains.txt CASE=tests/cases/$$case.tcl \
+	    $(SCAN_CHECK) > $(BANK)/$(1)_$$case.log 2>&1 && { echo "$$case passed the bank's check"; exit 1; }; \
+	  grep -q "^SCAN FAIL" $(BANK)/$(1)_$$case.log || { tail -5 $(BANK)/$(1)_$$case.log; exit 1; }; \
+	  echo "Bank case $$case: $$(grep -c '^FAIL' $(BANK)/$(1)_$$case.log) checks fail"; \
+	done
+	for case in $(TOP_SCAN_CASES); do \
+	  LEVEL=llc_slice DB=$(TOP)/$(1).odb BANK_DB=$(BANK)/$(1).odb CHAIN_FILE=$(TOP)/scan_chains.txt \
+	    CASE=tests/cases/$$case.tcl $(SCAN_CHECK) > $(TOP)/$(1)_$$case.log 2>&1 && { echo "$$case passed the slice's check"; exit 1; }; \
+	  grep -q "^SCAN FAIL" $(TOP)/$(1)_$$case.log || { tail -5 $(TOP)/$(1)_$$case.log; exit 1; }; \
+	  echo "Slice case $$case: $$(grep -c '^FAIL' $(TOP)/$(1)_$$case.log) checks fail"; \
+	done
 	@echo "The scan check fails on each bad stitch in tests/cases"
+endef
+
+scan-check: $(BANK)/4_2_scan.odb $(TOP)/4_2_scan.odb
+	$(call scan_check,4_2_scan)
+
+scan-check-final: $(BANK)/6_final.odb $(TOP)/6_final.odb
+	$(call scan_check,6_final)
 
 scan-shift: $(BANK)/4_2_scan.odb $(TOP)/4_2_scan.odb
 	THREADS=$(THREADS) bash scripts/scan_shift.sh tag_bank $(BUILD)
 	THREADS=$(THREADS) bash scripts/scan_shift.sh llc_slice $(BUILD)
+
+scan-shift-final: $(BANK)/6_final.v $(TOP)/6_final.v
+	STAGE=final THREADS=$(THREADS) bash scripts/scan_shift.sh tag_bank $(BUILD)
+	STAGE=final THREADS=$(THREADS) bash scripts/scan_shift.sh llc_slice $(BUILD)
 
 # Own checks beside sign-off: the four-state reset simulation, seen to fail with the TAP's reset
 # held, flat timing across the hierarchy, one corner and mode a session, and the targets that
@@ -369,21 +397,96 @@ equiv:
 	  $(YOSYS) -q -c scripts/equiv_bank.tcl -l $(BUILD)/equiv_case/yosys.log > $(BUILD)/equiv_case.log 2>&1
 	@echo "The proof fails with the west tag copy's bits 0 and 1 swapped"
 
+# Hand-off views in build/handoff/LEVEL: GDS, netlist, SPEF of each corner, stand-alone constraints
+# of each mode, the chain description once the final database matches it, the bank's abstract and
+# timing models, and a manifest with each file's sha256
+.PHONY: handoff
+HANDOFF = $(BUILD)/handoff
+MODES = func shift capture mbist
+HANDOFF_CHECK = sta -no_init -no_splash -exit scripts/check_handoff_sdc.tcl
+
+# Write each mode's constraints from the final database and read them back with the delivered
+# views alone; $(1) is the level and $(2) its build folder
+define handoff_sdc
+	for mode in $(MODES); do \
+	  LEVEL=$(1) OUT=$(2) THREADS=$(THREADS) BANK_VIEWS=$(BANK)/views MODE=$$mode HANDOFF=$(HANDOFF)/$(1) \
+	    $(OPENROAD) flow/handoff_sdc.tcl > $(2)/handoff_$$mode.log 2>&1 || { tail -5 $(2)/handoff_$$mode.log; exit 1; }; \
+	  grep "worst setup slack" $(2)/handoff_$$mode.log; \
+	  LEVEL=$(1) MODE=$$mode HANDOFF=$(HANDOFF) SDC=$(HANDOFF)/$(1)/$(1).$$mode.sdc SLACK=$(2)/handoff_$$mode.slack \
+	    $(HANDOFF_CHECK) > $(2)/handoff_$${mode}_check.log 2>&1 || { grep -E "^FAIL" $(2)/handoff_$${mode}_check.log; exit 1; }; \
+	  grep -E "^PASS  slack" $(2)/handoff_$${mode}_check.log; \
+	done
+endef
+
+handoff: $(HANDOFF)/tag_bank/manifest.sha256 $(HANDOFF)/llc_slice/manifest.sha256
+
+$(HANDOFF)/tag_bank.stamp: $(BANK_HANDOFF) $(BANK)/6_final.odb FORCE
+	$(call refresh,$(BANK_HANDOFF) $(BANK)/6_final.odb $(BANK)/scan_chains.txt $(BANK_SDC) flow/settings.tcl \
+	  flow/handoff_sdc.tcl scripts/check_scan.tcl scripts/check_handoff_sdc.tcl)
+
+$(HANDOFF)/tag_bank/manifest.sha256: $(HANDOFF)/tag_bank.stamp
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	LEVEL=tag_bank DB=$(BANK)/6_final.odb CHAIN_FILE=$(BANK)/scan_chains.txt $(SCAN_CHECK) > $(BANK)/handoff_scan.log 2>&1 || \
+	  { grep -E "^FAIL" $(BANK)/handoff_scan.log; exit 1; }
+	cp $(BANK)/scan_chains.txt $(@D)/tag_bank.scan_chains.txt
+	cp $(addprefix $(BANK)/views/,tag_bank.gds tag_bank.lef tag_bank.v) $(@D)
+	cp $(foreach corner,$(CORNERS),$(BANK)/views/tag_bank_$(corner).lib $(BANK)/views/tag_bank_$(corner).spef) $(@D)
+	$(call handoff_sdc,tag_bank,$(BANK))
+	LEVEL=tag_bank MODE=func HANDOFF=$(HANDOFF) SDC=tests/cases/handoff_sdc_sourced.sdc SLACK=$(BANK)/handoff_func.slack \
+	  $(HANDOFF_CHECK) > $(BANK)/handoff_sdc_case.log 2>&1 && { echo "The read-back check passed sourced constraints"; exit 1; }; \
+	  grep -q "^HANDOFF SDC FAIL" $(BANK)/handoff_sdc_case.log && echo "The read-back check fails on constraints that source a file"
+	cd $(@D) && sha256sum $$(ls | grep -v manifest.sha256) > manifest.sha256.new && mv manifest.sha256.new manifest.sha256
+	cat $@
+
+# The slice's constraints are written on its final database with the bank's delivered timing model
+$(HANDOFF)/llc_slice.stamp: $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP_SPEF) $(BANK_HANDOFF) FORCE
+	$(call refresh,$(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP_SPEF) $(TOP)/scan_chains.txt \
+	  $(BANK_HANDOFF) $(TOP_SDC) flow/settings.tcl flow/handoff_sdc.tcl scripts/check_scan.tcl scripts/check_handoff_sdc.tcl)
+
+$(HANDOFF)/llc_slice/manifest.sha256: $(HANDOFF)/llc_slice.stamp $(HANDOFF)/tag_bank/manifest.sha256
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	LEVEL=llc_slice DB=$(TOP)/6_final.odb BANK_DB=$(BANK)/6_final.odb CHAIN_FILE=$(TOP)/scan_chains.txt \
+	  $(SCAN_CHECK) > $(TOP)/handoff_scan.log 2>&1 || { grep -E "^FAIL" $(TOP)/handoff_scan.log; exit 1; }
+	cp $(TOP)/scan_chains.txt $(@D)/llc_slice.scan_chains.txt
+	cp $(TOP)/6_final.gds $(@D)/llc_slice.gds
+	cp $(TOP)/6_final.v $(@D)/llc_slice.v
+	for corner in $(CORNERS); do cp $(TOP)/6_final_$$corner.spef $(@D)/llc_slice_$$corner.spef; done
+	$(call handoff_sdc,llc_slice,$(TOP))
+	cd $(@D) && sha256sum $$(ls | grep -v manifest.sha256) > manifest.sha256.new && mv manifest.sha256.new manifest.sha256
+	cat $@
+
+# Tables of doc/test.rst and doc/integration.rst, traced on the final databases and read from the
+# hand-off. DOC_RUN names the run that built the databases, and every table carries it.
+.PHONY: doc-tables
+ifneq ($(filter doc-tables,$(MAKECMDGOALS)),)
+ifeq ($(DOC_RUN),)
+$(error Name the run that built the databases in DOC_RUN)
+endif
+endif
+doc-tables: scan-check-final handoff
+	BANK_DB=$(BANK)/6_final.odb BANK_SUMMARY=$(BANK)/6_final_scan_summary.txt TOP_SUMMARY=$(TOP)/6_final_scan_summary.txt \
+	  RUN="$(DOC_RUN)" OUT=doc/generated $(OPENROAD) scripts/write_test_tables.tcl
+	TOP_DB=$(TOP)/6_final.odb BANK_DB=$(BANK)/6_final.odb HANDOFF=$(HANDOFF) RUN="$(DOC_RUN)" OUT=doc/generated \
+	  $(OPENROAD) scripts/write_integration_tables.tcl
+
 # Pictures of both routed levels, without the supply straps
 .PHONY: pictures
 pictures: $(BANK)/6_final.odb $(TOP)/6_final.odb
 	$(BANK_RUN) DB=$(BANK)/6_final.odb PICTURE=$(BANK)/6_final.png $(OPENROAD) flow/picture.tcl
 	$(TOP_RUN) DB=$(TOP)/6_final.odb PICTURE=$(TOP)/6_final.png $(OPENROAD) flow/picture.tcl
 
-# Whole sign-off: both levels to GDS, the sign-off command at each level, bank first, and the
-# project's own checks. It takes hours and runs outside CI. It routes the slice in detail whatever
-# its slack after global route, so that sign-off judges the layout.
+# Whole sign-off: both levels to GDS and their hand-off views, the sign-off command at each level,
+# bank first, and the project's own checks on the final databases. It takes hours and runs outside
+# CI. It routes the slice in detail whatever its slack after global route, so that sign-off judges
+# the layout.
 .PHONY: signoff
 signoff: export SETUP_FLOOR = -100000
-signoff: bank-final bank-views top-final top-gds
+signoff: bank-final bank-views top-final top-gds handoff
 	signoff run signoff/tag_bank.toml -j $(THREADS) --out $(BUILD)/signoff/tag_bank
 	signoff run signoff/llc_slice.toml -j $(THREADS) --out $(BUILD)/signoff/llc_slice
-	$(MAKE) THREADS=$(THREADS) scan-check scan-shift fourstate flat-timing targets
+	$(MAKE) THREADS=$(THREADS) scan-check-final scan-shift-final fourstate flat-timing targets
 
 # Continuous integration: function checks of both levels, the bank through global placement,
 # early sign-off of both levels and the floorplan check

@@ -35,12 +35,12 @@ write_verilog -remove_cells $physical $out/6_final.v
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# Extract with the platform's rules. They hold one process corner, so the slow and the fast SPEF
-# carry the same parasitics, as sign-off's extraction does.
+# Extract with the platform's rules. They hold one process corner, so the slow, typical and fast
+# SPEF carry the same parasitics, as sign-off's extraction does.
 step "Extracting"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-foreach corner {SS FF} {
+foreach corner {SS TT FF} {
   write_spef $out/6_final_$corner.spef
 }
 foreach corner {SS FF} {

@@ -1,7 +1,9 @@
 # Scan chain check
 
 # Usage: LEVEL=tag_bank DB=build/tag_bank/4_2_scan.odb openroad -exit scripts/check_scan.tcl
-# For llc_slice, BANK_DB names the stitched bank database, through whose chains the slice's pass.
+# For llc_slice, BANK_DB names the bank database, whose chains the slice's chains pass through.
+# CHAIN_FILE, if given, names the chain description that the database must match element by element.
+# SUMMARY, if given, receives the chains and lockup latches as traced, for the documents.
 # A CASE file, if given, is sourced after the database is read, to show that a bad stitch fails.
 
 set level $::env(LEVEL)
@@ -34,6 +36,10 @@ set bank_spread 1
 # Keep each lockup latch beside the flop whose clock it shares
 set lockup_reach_um 10.0
 
+# Hold the wire of each chain's runs of one clock to 1.5 times that of a nearest-neighbour order of
+# the same elements, which a chain stitched without regard to place exceeds many times over
+set order_limit 1.5
+
 # Cell classes by master name
 proc is_scan_flop {master} {
   return [string match SDF* [$master getName]]
@@ -42,7 +48,10 @@ proc is_flop {master} {
   return [regexp {^(SDF|DFF)} [$master getName]]
 }
 proc is_passing {master} {
-  return [regexp {^(BUF|INV|HB|CKINV)} [$master getName]]
+  return [regexp {^(BUF|INV|HB|CKINV|CKBUF)} [$master getName]]
+}
+proc is_inverting {master} {
+  return [regexp {^(INV|CKINV)} [$master getName]]
 }
 proc is_latch {master} {
   return [regexp {^(DLL|DHL)} [$master getName]]
@@ -82,12 +91,27 @@ proc plain {name} {
   return [string map {\\ ""} $name]
 }
 
+proc um {value} {
+  global dbu
+  return [expr {$value / double($dbu)}]
+}
+
 # The first few names of a list, in parentheses
 proc examples {names} {
   if {[llength $names] == 0} {
     return ""
   }
   return " ([join [lrange $names 0 2] {, }])"
+}
+
+# Centre of an instance, a port or an instance pin
+proc centre {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
 # Follow a clock net back through buffers, inverters and clock gates to its port
@@ -143,14 +167,15 @@ proc is_scan_gate {inst} {
   return [expr {[data_source [[$inst findITerm B] getNet]] eq [list port scan_en]}]
 }
 
-# Scan elements that a net feeds, through buffers, inverters and scan input gates: scan inputs of
-# flops, lockup latches, a bank's scan input and scan output ports. A flop whose scan input still
-# shares its own D net is not stitched and is skipped when it stands beside a stitched one.
-proc scan_loads {net depth} {
+# Scan elements that a net feeds, through buffers, inverters and scan input gates: scan inputs of flops, lockup
+# latches, a bank's scan input and scan output ports, each with the inverters passed on the way.
+# A flop whose scan input still shares its own D net is not stitched and is skipped when it
+# stands beside a stitched one.
+proc scan_loads {net depth inversions} {
   set found {}
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
-      lappend found [list port $bterm]
+      lappend found [list port $bterm $inversions]
     }
   }
   foreach iterm [$net getITerms] {
@@ -161,15 +186,15 @@ proc scan_loads {net depth} {
     set master [$inst getMaster]
     set pin [[$iterm getMTerm] getName]
     if {[is_scan_flop $master] && $pin eq "SI"} {
-      lappend found [list flop $inst]
+      lappend found [list flop $inst $inversions]
     } elseif {[is_latch $master] && $pin eq "D"} {
-      lappend found [list latch $inst]
+      lappend found [list latch $inst $inversions]
     } elseif {[$master isBlock] && [string match scan_in* $pin]} {
-      lappend found [list bank $iterm]
+      lappend found [list bank $iterm $inversions]
     } elseif {([is_passing $master] || ($pin eq "A" && [is_scan_gate $inst])) && $depth < 64} {
       set output [[output_of $inst] getNet]
       if {$output ne "NULL"} {
-        lappend found {*}[scan_loads $output [expr {$depth + 1}]]
+        lappend found {*}[scan_loads $output [expr {$depth + 1}] [expr {$inversions + [is_inverting $master]}]]
       }
     }
   }
@@ -188,22 +213,25 @@ proc scan_loads {net depth} {
 }
 
 # Trace one chain from a scan input port. Each element is {kind name clock instance}, and a bank
-# adds the index of its chain. Returns the elements, the name of the port reached and any fault.
+# adds the index of its chain. Returns the elements, the name of the port reached, any fault and
+# the number of inversions on the way, those of the flops' QN outputs included.
 proc trace_chain {block input} {
   set net [[$block findBTerm $input] getNet]
   set elements {}
   set seen [dict create]
+  set inversions 0
   while 1 {
-    set loads [scan_loads $net 0]
+    set loads [scan_loads $net 0 0]
     if {[llength $loads] == 0} {
-      return [list $elements "" "the chain stops after [llength $elements] elements"]
+      return [list $elements "" "the chain stops after [llength $elements] elements" $inversions]
     }
     if {[llength $loads] > 1} {
-      return [list $elements "" "the chain forks after [llength $elements] elements"]
+      return [list $elements "" "the chain forks after [llength $elements] elements" $inversions]
     }
-    lassign [lindex $loads 0] kind object
+    lassign [lindex $loads 0] kind object passed
+    incr inversions $passed
     if {$kind eq "port"} {
-      return [list $elements [$object getName] ""]
+      return [list $elements [$object getName] "" $inversions]
     }
     if {$kind eq "bank"} {
       set inst [$object getInst]
@@ -213,38 +241,230 @@ proc trace_chain {block input} {
       continue
     }
     if {[dict exists $seen $object]} {
-      return [list $elements "" "the chain loops back to [plain [$object getName]]"]
+      return [list $elements "" "the chain loops back to [plain [$object getName]]" $inversions]
     }
     dict set seen $object 1
     set clock [clock_root [[$object findITerm CLK] getNet]]
     lappend elements [list $kind [$object getName] $clock $object]
-    set net [[output_of $object] getNet]
+    set output [output_of $object]
+    if {[[$output getMTerm] getName] eq "QN"} {
+      incr inversions
+    }
+    set net [$output getNet]
     if {$net eq "NULL"} {
-      return [list $elements "" "the chain stops at [plain [$object getName]]"]
+      return [list $elements "" "the chain stops at [plain [$object getName]]" $inversions]
     }
   }
 }
 
+# Wire between points in the order given
+proc chain_wire {points} {
+  set wire 0
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    incr wire [distance [lindex $points [expr {$i - 1}]] [lindex $points $i]]
+  }
+  return $wire
+}
+
+# Wire of a nearest-neighbour order of units from the first one, each unit a list of points that
+# stay together in their order
+proc nearest_wire {units} {
+  set wire [chain_wire [lindex $units 0]]
+  lassign [lindex $units 0 end] x y
+  set rest [lrange $units 1 end]
+  while {[llength $rest]} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach unit $rest {
+      set point [lindex $unit 0]
+      set d [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+      if {$best_distance < 0 || $d < $best_distance} {
+        set best $index
+        set best_distance $d
+      }
+      incr index
+    }
+    set unit [lindex $rest $best]
+    incr wire [expr {$best_distance + [chain_wire $unit]}]
+    lassign [lindex $unit end] x y
+    set rest [lreplace $rest $best $best]
+  }
+  return $wire
+}
+
+# Wire of a chain's own flops and latches within each run of one clock, in the chain's order and
+# in a nearest-neighbour order of the same run. A synchronizer's two stages stay together, and a
+# lockup latch ends the run of its clock.
+proc order_wires {elements} {
+  global first_stages
+  set runs {}
+  set run {}
+  set run_clock ""
+  set joined 0
+  foreach element $elements {
+    lassign $element kind name clock inst
+    if {$kind eq "bank"} {
+      continue
+    }
+    set point [centre $inst]
+    if {$joined} {
+      lset run end [concat [lindex $run end] [list $point]]
+    } else {
+      if {$clock ne $run_clock && [llength $run]} {
+        lappend runs $run
+        set run {}
+      }
+      set run_clock $clock
+      lappend run [list $point]
+    }
+    set joined [expr {$kind eq "flop" && [dict exists $first_stages $inst]}]
+  }
+  if {[llength $run]} {
+    lappend runs $run
+  }
+  set wire 0
+  set reference 0
+  foreach run $runs {
+    incr wire [chain_wire [concat {*}$run]]
+    incr reference [nearest_wire $run]
+  }
+  return [list $wire $reference]
+}
+
+# Place of an element's scan input or output: a flop or latch centre, or the bank's chain pin
+proc element_point {element side} {
+  lassign $element kind name clock inst index
+  if {$kind eq "bank"} {
+    set pin [expr {$side eq "in" ? "scan_in\[$index\]" : "scan_out\[$index\]"}]
+    return [centre [$inst findITerm $pin]]
+  }
+  return [centre $inst]
+}
+
+# Check the lockup latches of one chain and describe each: its master, clock and place, the
+# number of flops before it, and the elements on either side with their distances. A latch must
+# stand beside the flop whose clock it shares among the two it joins.
+proc check_latches {block elements input output bank_flops} {
+  global lockup_reach_um
+  set problems {}
+  set records {}
+  set flops 0
+  set last [expr {[llength $elements] - 1}]
+  for {set i 0} {$i <= $last} {incr i} {
+    lassign [lindex $elements $i] kind name clock inst index
+    if {$kind eq "flop"} {
+      incr flops
+      continue
+    }
+    if {$kind eq "bank"} {
+      incr flops [dict get $bank_flops $index]
+      continue
+    }
+    set here [centre $inst]
+    set sides {}
+    foreach j [list [expr {$i - 1}] [expr {$i + 1}]] side {out in} port [list $input $output] {
+      if {$j < 0 || $j > $last} {
+        set bterm [$block findBTerm $port]
+        lappend sides [list [plain $port] "" [distance $here [centre $bterm]]]
+      } else {
+        set neighbour [lindex $elements $j]
+        set neighbour_clock [expr {[lindex $neighbour 0] eq "flop" ? [lindex $neighbour 2] : ""}]
+        lappend sides [list [plain [lindex $neighbour 1]] $neighbour_clock [distance $here [element_point $neighbour $side]]]
+      }
+    }
+    set beside 0
+    foreach side $sides {
+      if {[lindex $side 1] eq $clock && [um [lindex $side 2]] <= $lockup_reach_um} {
+        set beside 1
+      }
+    }
+    if {!$beside} {
+      lappend problems [format "lockup %s on %s stands %.1f and %.1f um from the elements it joins, none a flop of its clock within %.0f um" \
+        [plain $name] $clock [um [lindex $sides 0 2]] [um [lindex $sides 1 2]] $lockup_reach_um]
+    }
+    lappend records [list [plain $name] [[$inst getMaster] getName] $clock $flops \
+      [format %.3f [um [lindex $here 0]]] [format %.3f [um [lindex $here 1]]] \
+      [lindex $sides 0 0] [format %.3f [um [lindex $sides 0 2]]] [lindex $sides 1 0] [format %.3f [um [lindex $sides 1 2]]]]
+  }
+  return [list $problems $records]
+}
+
+# Every latch of a database, found by its master
+proc all_latches {block} {
+  set latches {}
+  foreach inst [$block getInsts] {
+    if {[is_latch [$inst getMaster]]} {
+      lappend latches $inst
+    }
+  }
+  return $latches
+}
+
+# Describe an element as the chain description writes it
+proc element_line {element bank_flops} {
+  lassign $element kind name clock inst index
+  if {$kind eq "bank"} {
+    return "bank [plain $name] chain $index flops [dict get $bank_flops $index]"
+  }
+  return "[dict get {flop flop latch lockup} $kind] [plain $name] $clock"
+}
+
+# Read the chain description: a header line for each chain and an indented line for each element
+set described [dict create]
+if {[info exists ::env(CHAIN_FILE)] && $::env(CHAIN_FILE) ne ""} {
+  set file [open $::env(CHAIN_FILE)]
+  set chain ""
+  set unread {}
+  while {[gets $file line] >= 0} {
+    if {[regexp {^chain (\d+) in (\S+) out (\S+) flops (\d+) lockups (\d+)$} $line -> chain input output flops latches]} {
+      dict set described $chain header "$input $output $flops $latches"
+      dict set described $chain elements {}
+    } elseif {[regexp {^  (\S.*)$} $line -> text] && $chain ne ""} {
+      dict with described $chain {
+        lappend elements $text
+      }
+    } elseif {$line ne "" && ![string match #* $line]} {
+      lappend unread $line
+    }
+  }
+  close $file
+  verdict chain_file [expr {[llength $unread] == 0 && [dict size $described] == $chain_count}] \
+    "read [dict size $described] chains from $::env(CHAIN_FILE), [llength $unread] lines not understood[examples $unread]"
+}
+
 # Trace the bank's four chains in its own database, for the slice
-set bank_chains [dict create]
+set bank_flops [dict create]
+set bank_inversions [dict create]
+set bank_records [dict create]
 if {$level eq "llc_slice"} {
   set bank_db [odb::dbDatabase_create]
   odb::read_db $bank_db $::env(BANK_DB)
   set bank_block [[$bank_db getChip] getBlock]
+  set bank_latches 0
   for {set m 0} {$m < 4} {incr m} {
-    lassign [trace_chain $bank_block scan_in\[$m\]] elements reached fault
+    lassign [trace_chain $bank_block scan_in\[$m\]] elements reached fault inversions
     set flops [llength [lsearch -all -index 0 $elements flop]]
-    set ends [list [lindex $elements 0] [lindex $elements end]]
     set latched 1
-    foreach end $ends {
+    foreach end [list [lindex $elements 0] [lindex $elements end]] {
       if {[lindex $end 0] ne "latch" || ![string match DLL* [[[lindex $end 3] getMaster] getName]] || [lindex $end 2] ne "clk"} {
         set latched 0
       }
     }
-    verdict bank_chain_$m [expr {$fault eq "" && $reached eq "scan_out\[$m\]" && $latched}] \
-      "bank chain $m of $flops flops reaches [expr {$reached eq "" ? "no port" : $reached}], lockup latches at both ends: [expr {$latched ? "yes" : "no"}][expr {$fault eq "" ? "" : ", $fault"}]"
-    dict set bank_chains $m $flops
+    lassign [check_latches $bank_block $elements scan_in\[$m\] scan_out\[$m\] {}] problems records
+    if {$fault ne ""} {
+      lappend problems $fault
+    }
+    incr bank_latches [llength $records]
+    verdict bank_chain_$m [expr {[llength $problems] == 0 && $reached eq "scan_out\[$m\]" && $latched}] \
+      "bank chain $m of $flops flops reaches [expr {$reached eq "" ? "no port" : $reached}], lockup latches at both ends: [expr {$latched ? "yes" : "no"}][expr {[llength $problems] ? ", [join [lrange $problems 0 3] {, }]" : ""}]"
+    dict set bank_flops $m $flops
+    dict set bank_inversions $m $inversions
+    dict set bank_records $m $records
   }
+  set queried [llength [all_latches $bank_block]]
+  verdict bank_latches [expr {$queried == $bank_latches}] \
+    "$queried latches in the bank's database, $bank_latches of them at the ends of its chains"
 }
 
 # Find every flop's clock and the first stages of synchronizers
@@ -273,9 +493,14 @@ puts "Read [llength $scan_flops] scan flops and [dict size $first_stages] synchr
 # Trace every chain
 set lengths {}
 set in_chain [dict create]
+set latch_in_chain [dict create]
+set banks_used [dict create]
+set summary {}
+set worst_order 0.0
 for {set n 0} {$n < $chain_count} {incr n} {
-  lassign [trace_chain $block scan_in\[$n\]] elements reached fault
+  lassign [trace_chain $block scan_in\[$n\]] elements reached fault inversions
   set flops 0
+  set top_flops 0
   set latches 0
   set problems {}
   if {$fault ne ""} {
@@ -288,16 +513,26 @@ for {set n 0} {$n < $chain_count} {incr n} {
   # negative-level lockup latch on the launching flop's clock. A bank starts and ends with its
   # own lockup latches on clk.
   set previous ""
+  set clocks {}
+  set banks {}
   foreach element $elements {
     lassign $element kind name clock inst
+    if {[lindex $clocks end] ne $clock} {
+      lappend clocks $clock
+    }
     if {$kind eq "bank"} {
-      incr flops [dict get $bank_chains [lindex $element 4]]
+      set index [lindex $element 4]
+      incr flops [dict get $bank_flops $index]
+      incr inversions [dict get $bank_inversions $index]
+      lappend banks [list $inst $index]
       set kind lockup
     } elseif {$kind eq "flop"} {
       incr flops
+      incr top_flops
       dict lappend in_chain $inst $n
     } else {
       incr latches
+      dict lappend latch_in_chain $inst $n
       if {![string match DLL* [[$inst getMaster] getName]]} {
         lappend problems "[plain $name] is not a negative-level latch"
       }
@@ -337,6 +572,27 @@ for {set n 0} {$n < $chain_count} {incr n} {
     }
   }
 
+  # Check that a slice chain holds top flops and exactly one bank chain, chain n mod 4 of bank
+  # n div 4
+  set bank_name ""
+  set bank_chain ""
+  if {$level eq "llc_slice"} {
+    if {[llength $banks] != 1} {
+      lappend problems "the chain passes [llength $banks] bank chains"
+    } else {
+      lassign [lindex $banks 0] bank bank_chain
+      set bank_name [plain [$bank getName]]
+      if {![regexp {g_bank\[(\d+)\]} $bank_name -> bank_index] ||
+          $bank_index != $n / 4 || $bank_chain != $n % 4} {
+        lappend problems "the chain passes chain $bank_chain of $bank_name, not chain [expr {$n % 4}] of bank [expr {$n / 4}]"
+      }
+      dict lappend banks_used "$bank_name $bank_chain" $n
+    }
+    if {$top_flops == 0} {
+      lappend problems "the chain holds no top flops"
+    }
+  }
+
   # Check that each synchronizer's first stage feeds its own second stage and nothing else
   for {set i 0} {$i < [llength $elements]} {incr i} {
     lassign [lindex $elements $i] kind name clock inst
@@ -349,27 +605,73 @@ for {set n 0} {$n < $chain_count} {incr n} {
     }
   }
 
-  # Check that each lockup latch stands beside its flop: the one before it, or the first flop
-  # for a latch at a chain's start
-  for {set i 0} {$i < [llength $elements]} {incr i} {
-    lassign [lindex $elements $i] kind name clock inst
-    if {$kind ne "latch"} {
-      continue
+  # Check each lockup latch's place beside the flops it joins
+  lassign [check_latches $block $elements scan_in\[$n\] scan_out\[$n\] $bank_flops] latch_problems records
+  lappend problems {*}$latch_problems
+
+  # Check that the chain inverts as its flop count says, since pattern generation counts one
+  # inversion for each flop
+  if {($inversions - $flops) % 2} {
+    lappend problems "the chain inverts $inversions times over $flops flops"
+  }
+
+  # Check the placement order of the chain's own flops and latches
+  set points {}
+  foreach element $elements {
+    if {[lindex $element 0] ne "bank"} {
+      lappend points [centre [lindex $element 3]]
     }
-    set neighbour [lindex $elements [expr {$i == 0 ? 1 : $i - 1}]]
-    if {[lindex $neighbour 0] ne "flop"} {
-      continue
+  }
+  set wire [chain_wire $points]
+  lassign [order_wires $elements] run_wire reference
+  set order [expr {$reference > 0 ? double($run_wire) / $reference : 1.0}]
+  set worst_order [expr {max($worst_order, $order)}]
+  if {$order > $order_limit} {
+    lappend problems [format "its wire within clock runs is %.2f times that of a nearest-neighbour order" $order]
+  }
+
+  # Compare the chain with its description
+  if {[dict size $described]} {
+    set lines {}
+    foreach element $elements {
+      lappend lines [element_line $element $bank_flops]
     }
-    set distance [expr {(abs([[$inst getBBox] xMin] - [[[lindex $neighbour 3] getBBox] xMin]) +
-                         abs([[$inst getBBox] yMin] - [[[lindex $neighbour 3] getBBox] yMin])) / double($dbu)}]
-    if {$distance > $lockup_reach_um} {
-      lappend problems [format "lockup %s stands %.1f um from %s" [plain $name] $distance [plain [lindex $neighbour 1]]]
+    set header "scan_in\[$n\] $reached $flops $latches"
+    if {![dict exists $described $n]} {
+      lappend problems "the chain description has no chain $n"
+    } elseif {[dict get $described $n header] ne $header} {
+      lappend problems "the description gives '[dict get $described $n header]' where the database has '$header'"
+    } else {
+      set expected [dict get $described $n elements]
+      for {set i 0} {$i < max([llength $lines], [llength $expected])} {incr i} {
+        if {[lindex $lines $i] ne [lindex $expected $i]} {
+          lappend problems "element $i is '[lindex $lines $i]' in the database and '[lindex $expected $i]' in the description"
+          break
+        }
+      }
     }
   }
 
   lappend lengths $flops
   verdict chain_$n [expr {[llength $problems] == 0}] \
-    "$flops flops, $latches lockup latches, from scan_in\[$n\] to [expr {$reached eq "" ? "nowhere" : $reached}][expr {[llength $problems] ? ": [join [lrange $problems 0 3] {, }]" : ""}]"
+    [format "%d flops, %d lockup latches, from scan_in\[%d\] to %s, clocks %s, wire %.0f um (%.2f times nearest-neighbour)%s" \
+      $flops $latches $n [expr {$reached eq "" ? "nowhere" : $reached}] [join $clocks ,] [um $wire] $order \
+      [expr {[llength $problems] ? ": [join [lrange $problems 0 3] {, }]" : ""}]]
+
+  # Describe the chain and its latches, the bank's own latches at their place in the chain
+  lappend summary [list chain $n in scan_in\[$n\] out $reached flops $flops top_flops $top_flops \
+    bank [expr {$bank_name eq "" ? "-" : $bank_name}] bank_chain [expr {$bank_chain eq "" ? "-" : $bank_chain}] \
+    inversions $inversions clocks [join $clocks ,] wire_um [format %.1f [um $wire]] order [format %.3f $order]]
+  foreach record $records {
+    lappend summary [list lockup $n {*}$record frame $level]
+  }
+  if {$bank_chain ne ""} {
+    foreach record [dict get $bank_records $bank_chain] {
+      lset record 3 [expr {$top_flops + [lindex $record 3]}]
+      lset record 0 "$bank_name/[lindex $record 0]"
+      lappend summary [list lockup $n {*}$record frame tag_bank]
+    }
+  }
 }
 
 # Check that every scan flop on a chained clock is in one chain, and no other is
@@ -392,6 +694,29 @@ foreach inst $scan_flops {
 verdict coverage [expr {[llength $missing] + [llength $doubled] + [llength $foreign] == 0}] \
   "[dict size $in_chain] flops in chains, [llength $missing] left out[examples $missing], [llength $doubled] in two chains[examples $doubled], [llength $foreign] on other clocks[examples $foreign]"
 
+# Check that every latch that the database holds stands in exactly one chain
+set stray {}
+set queried [all_latches $block]
+foreach inst $queried {
+  if {![dict exists $latch_in_chain $inst] || [llength [dict get $latch_in_chain $inst]] != 1} {
+    lappend stray [plain [$inst getName]]
+  }
+}
+verdict lockup_latches [expr {[llength $stray] == 0 && [llength $queried] == [dict size $latch_in_chain]}] \
+  "[llength $queried] latches in the database, [dict size $latch_in_chain] in chains, [llength $stray] outside or in two[examples $stray]"
+
+# Check that the slice's chains take every bank chain once
+if {$level eq "llc_slice"} {
+  set shared {}
+  dict for {bank chains} $banks_used {
+    if {[llength $chains] > 1} {
+      lappend shared "$bank in chains [join $chains {, }]"
+    }
+  }
+  verdict bank_chains [expr {[dict size $banks_used] == $chain_count && [llength $shared] == 0}] \
+    "[dict size $banks_used] of $chain_count bank chains taken, [llength $shared] taken twice[examples $shared]"
+}
+
 # Check that every chained flop shifts on scan_en
 set unshifted {}
 foreach inst [dict keys $in_chain] {
@@ -402,7 +727,7 @@ foreach inst [dict keys $in_chain] {
 verdict scan_enable [expr {[llength $unshifted] == 0}] \
   "[llength $unshifted] flops in chains whose SE does not follow scan_en[examples $unshifted]"
 
-# Check the balance
+# Check the balance and the placement order
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 set spread_pct [expr {$shortest > 0 ? 100.0 * ($longest - $shortest) / $shortest : 100.0}]
@@ -411,6 +736,21 @@ verdict balance [expr {$spread_pct <= $balance_pct}] \
 if {$level eq "tag_bank"} {
   verdict bank_balance [expr {$longest - $shortest <= $bank_spread}] \
     "the four chains differ by [expr {$longest - $shortest}] flops, limit $bank_spread"
+}
+verdict placement_order [expr {$worst_order <= $order_limit}] \
+  [format "every chain's wire within clock runs at most %.2f times that of a nearest-neighbour order, limit %.1f" $worst_order $order_limit]
+
+# Write the summary
+if {[info exists ::env(SUMMARY)] && $::env(SUMMARY) ne ""} {
+  set file [open $::env(SUMMARY) w]
+  puts $file "# Scan chains of $level traced on $::env(DB) by scripts/check_scan.tcl"
+  puts $file "# A lockup line gives the latch, its master, clock, the flops before it in the chain, its place in um"
+  puts $file "# in the frame of its own level, and the elements on either side with their distances in um."
+  foreach line $summary {
+    puts $file $line
+  }
+  close $file
+  puts "Wrote the summary to $::env(SUMMARY)"
 }
 
 # Sum up

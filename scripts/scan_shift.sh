@@ -3,8 +3,9 @@
 
 # Usage: scripts/scan_shift.sh LEVEL [BUILD]
 # Shifts a pattern through every chain of the stitched netlist of LEVEL (tag_bank or llc_slice),
-# written from BUILD/LEVEL/4_2_scan.odb, with the lengths from BUILD/LEVEL/scan_chains.txt.
-# The slice also needs the stitched bank in BUILD/tag_bank. A CASE file, if given, is sourced on the
+# with the lengths from BUILD/LEVEL/scan_chains.txt. STAGE=placed (the default) writes the netlist
+# from BUILD/LEVEL/4_2_scan.odb; STAGE=final takes the final netlist BUILD/LEVEL/6_final.v. The
+# slice also needs the bank's netlist of the same stage. A CASE file, if given, is sourced on the
 # level's database before its netlist is written, to show that a bad stitch fails.
 
 set -euo pipefail
@@ -12,20 +13,36 @@ cd "$(dirname "$0")/.."
 
 level=$1
 build=${2:-build}
+stage=${STAGE:-placed}
 out=$build/$level
-work=$out/scan_shift${CASE:+_case}
+suffix=$([ "$stage" = final ] && echo _final || true)
+work=$out/scan_shift$suffix${CASE:+_case}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 threads=${THREADS:-4}
 mkdir -p "$work/cells"
 
-# Write the stitched netlists
+# Databases and netlists of the stage
+database=$(case $stage in placed) echo 4_2_scan.odb ;; final) echo 6_final.odb ;; esac)
+if [ -z "$database" ]; then
+  echo "SCAN FAIL: unknown stage $stage"
+  exit 1
+fi
 netlists=("$work/$level.v")
-databases=("$out/4_2_scan.odb")
+databases=("$out/$database")
 if [ "$level" = llc_slice ]; then
   netlists+=("$work/tag_bank.v")
-  databases+=("$build/tag_bank/4_2_scan.odb")
+  databases+=("$build/tag_bank/$database")
 fi
+
+# Write the stitched netlists from the databases, or take the final netlists as the flow wrote them
 for i in "${!netlists[@]}"; do
+  if [ "$stage" = final ] && { [ "$i" -gt 0 ] || [ -z "${CASE:-}" ]; }; then
+    source_netlist=$(dirname "${databases[$i]}")/6_final.v
+    echo "scan_shift: taking $source_netlist"
+    [ -f "$source_netlist" ] || { echo "SCAN FAIL: no $source_netlist"; exit 1; }
+    cp "$source_netlist" "${netlists[$i]}"
+    continue
+  fi
   echo "scan_shift: writing ${netlists[$i]} from ${databases[$i]}"
   echo "read_db ${databases[$i]}" > "$work/write_netlist.tcl"
   if [ "$i" -eq 0 ] && [ -n "${CASE:-}" ]; then
