@@ -323,7 +323,7 @@ $(TOP)/6_final.gds: $(TOP)/gds.stamp
 
 # Scan checks: chains, balance, placement order, lockup latches and synchronizers on the stitched
 # or the final databases against the chain descriptions, each check seen to fail on a bad stitch,
-# then a shift simulation through every chain
+# then a shift simulation through every chain, seen to fail on the final bank with an inverter added
 .PHONY: scan-check scan-check-final scan-shift scan-shift-final
 SCAN_CHECK = $(OPENROAD) scripts/check_scan.tcl
 BANK_SCAN_CASES = scan_unbalanced_chain scan_missing_lockup scan_shuffled_order scan_lockup_moved \
@@ -364,6 +364,10 @@ scan-shift: $(BANK)/4_2_scan.odb $(TOP)/4_2_scan.odb
 scan-shift-final: $(BANK)/6_final.v $(TOP)/6_final.v
 	STAGE=final THREADS=$(THREADS) bash scripts/scan_shift.sh tag_bank $(BUILD)
 	STAGE=final THREADS=$(THREADS) bash scripts/scan_shift.sh llc_slice $(BUILD)
+	STAGE=final CASE=tests/cases/scan_inverter_added.tcl THREADS=$(THREADS) bash scripts/scan_shift.sh tag_bank $(BUILD) \
+	  > $(BANK)/scan_shift_final_case.log 2>&1 && { echo "The shift passed with an inverter added"; exit 1; }; \
+	  grep -E "^chain 3|^SCAN FAIL" $(BANK)/scan_shift_final_case.log
+	@echo "The shift simulation fails with an inverter added to a chain"
 
 # Own checks beside sign-off: the four-state reset simulation, seen to fail with the TAP's reset
 # held, flat timing across the hierarchy, one corner and mode a session, and the targets that

@@ -731,10 +731,15 @@ step of the slice's scan stage (``flow/llc_slice.scan_gate.tcl``) then puts an
 AND gate with ``scan_en`` beside each of the 32 bank scan inputs. Outside
 shift the banks therefore see 0 there, as they do in RTL when the slice's scan
 inputs are 0, and not the functional flop that ends each top segment.
-``scripts/check_scan.tcl`` (``make scan-check``) traces each chain on the
-database and checks the balance, the latches, the synchronizers and the bank
-input gates, and
-``make scan-shift`` shifts a pattern through every chain of the netlist.
+``scripts/check_scan.tcl`` traces each chain on the stitched database
+(``make scan-check``) or the final one (``make scan-check-final``). It checks
+the balance, that each slice chain holds top flops and its own bank chain, the
+placement order, every latch that the database holds and its place beside the
+flop it joins, the synchronizers, the bank input gates, and that the database
+matches ``scan_chains.txt``. ``make scan-shift`` and ``make scan-shift-final``
+shift a pattern through every chain of the stitched or the final netlists. The
+chains, their files and the shift protocol for the tester are given in the
+Duduk-LLC test description.
 
 MBIST
 -----

@@ -562,9 +562,10 @@ What is not verified yet
   and its survivors are listed in Coverage and mutants.
 * Gate-level simulation of the synthesized and final netlists, which the
   sign-off command runs once the layout work gives the netlists.
-* The scan shift simulation on the routed netlists. ``make scan-shift`` runs
-  it on the stitched, placed netlists of both levels, because neither level
-  is routed yet.
+* The scan shift simulation on the final netlists of the frozen RTL.
+  ``make scan-shift-final`` has passed every chain of both levels' first-pass
+  routed netlists (the bank of R12 and the slice of R13), and runs again on
+  the final ones.
 * A fault that clears one occupancy position of a sampled set at the other
   set's accesses (a surviving slice mutant), and the range of entry 0 of a
   buffered history row, which no decision that rests on one full position

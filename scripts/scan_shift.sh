@@ -34,7 +34,8 @@ if [ "$level" = llc_slice ]; then
   databases+=("$build/tag_bank/$database")
 fi
 
-# Write the stitched netlists from the databases, or take the final netlists as the flow wrote them
+# Write the stitched netlists from the databases without their physical cells, or take the final
+# netlists as the flow wrote them
 for i in "${!netlists[@]}"; do
   if [ "$stage" = final ] && { [ "$i" -gt 0 ] || [ -z "${CASE:-}" ]; }; then
     source_netlist=$(dirname "${databases[$i]}")/6_final.v
@@ -49,7 +50,17 @@ for i in "${!netlists[@]}"; do
     echo "scan_shift: applying case $CASE"
     echo "source $CASE" >> "$work/write_netlist.tcl"
   fi
-  echo "write_verilog ${netlists[$i]}" >> "$work/write_netlist.tcl"
+  cat >> "$work/write_netlist.tcl" <<TCL
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [\$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [\$master getName]]} {
+      lappend physical [\$master getName]
+    }
+  }
+}
+write_verilog -remove_cells \$physical ${netlists[$i]}
+TCL
   openroad -no_init -no_splash -exit "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1 ||
     { tail -5 "$work/write_netlist.log"; echo "SCAN FAIL: no netlist"; exit 1; }
 done
