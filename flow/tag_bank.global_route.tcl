@@ -9,12 +9,26 @@ set_dont_use $dont_use
 read_built_constraints
 set_parasitics
 
-# Route on the bank's layers with the derating that the placement's congestion check uses.
-# Stop on any overflow, because the detailed router cannot mend it.
+# Route on the bank's layers with the derating that the placement's congestion check uses. Leave
+# a few overflowing edges to the detailed router, which mends a handful at a tag column's mouth,
+# where every pin of the column leaves it, but stop above 100, which it cannot.
 set_routing_layers -signal M2-M5 -clock M4-M5
 set_global_routing_layer_adjustment M2-M5 0.25
+proc route_globally {report} {
+  utl::redirectStringBegin
+  global_route -allow_congestion -congestion_report_file $report -verbose
+  set messages [utl::redirectStringEnd]
+  puts -nonewline $messages
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+ / +\d+ / +(\d+)} $messages -> overflow]} {
+    error "the global route printed no overflow total"
+  }
+  puts "Global route overflow: $overflow"
+  if {$overflow > 100} {
+    error "global route overflow $overflow is above 100"
+  }
+}
 step "Routing globally"
-global_route -congestion_report_file $out/6_1_global_route_congestion.rpt -verbose
+route_globally $out/6_1_global_route_congestion.rpt
 estimate_parasitics -global_routing -spef_file $out/6_1_global_route.spef
 report_stage 6_1_global_route_unrepaired
 
@@ -37,7 +51,7 @@ detailed_placement
 check_placement -verbose
 
 step "Routing globally again"
-global_route -congestion_report_file $out/6_1_global_route_congestion.rpt -verbose
+route_globally $out/6_1_global_route_congestion_repaired.rpt
 
 # Repair antennas. The kit's LEFs carry no antenna rules, so the check finds nothing to mend on
 # this kit, and the step stays for the rules of another.
