@@ -166,7 +166,9 @@ $(BANK)/eco.stamp: $(BANK)/6_2_route.odb FORCE
 	$(call refresh,$< $(BANK_STAGE) flow/eco.tcl $(BANK_SDC))
 
 $(BANK)/6_3_eco.odb: $(BANK)/eco.stamp
-	$(BANK_RUN) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BANK)/6_3_eco.log
+	for step in extract_before repair extract_after; do \
+	  $(BANK_RUN) ECO_STEP=$$step $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BANK)/6_3_eco_$$step.log || exit 1; \
+	done
 
 $(BANK)/final.stamp: $(BANK)/6_3_eco.odb FORCE
 	$(call refresh,$< $(BANK_STAGE) flow/tag_bank.final.tcl $(BANK_SDC))
@@ -305,7 +307,9 @@ $(TOP)/eco.stamp: $(TOP)/5_2_route.odb FORCE
 	$(call refresh,$< $(BANK_VIEWS) $(TOP_STAGE) flow/eco.tcl $(TOP_SDC))
 
 $(TOP)/5_3_eco.odb: $(TOP)/eco.stamp
-	$(TOP_RUN) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/5_3_eco.log
+	for step in extract_before repair extract_after; do \
+	  $(TOP_RUN) ECO_STEP=$$step $(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/5_3_eco_$$step.log || exit 1; \
+	done
 
 $(TOP)/final.stamp: $(TOP)/5_3_eco.odb FORCE
 	$(call refresh,$< $(BANK_VIEWS) $(TOP_STAGE) flow/llc_slice.final.tcl $(TOP_SDC))

@@ -7,29 +7,41 @@ set route_db [dict get {tag_bank 6_2_route llc_slice 5_2_route} $level]
 set eco_db [dict get {tag_bank 6_3_eco llc_slice 5_3_eco} $level]
 set top_layer [dict get {tag_bank M5 llc_slice M7} $level]
 
+# Run one of three steps, each in a session of its own: extract the routed database, repair it,
+# or extract the repaired database. After an extraction in the same session, the detailed router
+# found several hundred thousand violations on wires that it had drawn clean.
+set eco_step $::env(ECO_STEP)
 read_corner_views {SS FF}
-read_db $out/$route_db.odb
+if {$eco_step eq "extract_after"} {
+  read_db $out/$eco_db.odb
+} else {
+  read_db $out/$route_db.odb
+}
 read_built_constraints
 if {$level eq "llc_slice"} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
-# Extract the routed wires and read them at both corners
-proc extract_corners {name} {
-  global out platform
+# Extract, report and stop
+if {$eco_step ne "repair"} {
+  set name [dict get [list extract_before ${eco_db}_before extract_after $eco_db] $eco_step]
+  step "Extracting $name"
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $out/${name}.spef
+  write_spef $out/$name.spef
   foreach corner {SS FF} {
-    read_spef -corner $corner $out/${name}.spef
+    read_spef -corner $corner $out/$name.spef
   }
+  report_stage $name
+  report_check_types -max_slew -max_capacitance -violators > $out/${name}_electrical.rpt
+  exit
 }
 
-step "Extracting the routed database"
-extract_corners ${eco_db}_before
-report_stage ${eco_db}_before
-report_check_types -max_slew -max_capacitance -violators > $out/${eco_db}_before_electrical.rpt
+# Read the routed database's parasitics at both corners
+foreach corner {SS FF} {
+  read_spef -corner $corner $out/${eco_db}_before.spef
+}
 
 # Remember each cell's master and place, and each net's pins
 set block [ord::get_db_block]
@@ -139,8 +151,8 @@ dict for {name net} $touched {
   }
 }
 
-# Route the touched nets again in detail. Global routing is not repeated: an incremental global
-# route on a database read from disk routed every net again and gave every net new guides.
+# Route the touched nets again in detail. Global routing is not repeated, so that every other net
+# keeps its guides and its wires.
 if {[dict size $touched]} {
   step "Routing the changes"
   set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
@@ -151,9 +163,3 @@ if {![design_is_routed]} {
   error "the design has unrouted nets after the ECO"
 }
 write_db $out/$eco_db.odb
-
-# Extract again and report what the round gained
-step "Extracting after repair"
-extract_corners ${eco_db}_after
-report_stage $eco_db
-report_check_types -max_slew -max_capacitance -violators > $out/${eco_db}_electrical.rpt

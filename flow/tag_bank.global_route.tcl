@@ -53,15 +53,16 @@ check_placement -verbose
 step "Routing globally again"
 route_globally $out/6_1_global_route_congestion_repaired.rpt
 
+# Report on the router's parasitics before the antenna step, after which a route that left
+# overflow gives no global-routing parasitics (EST-0005)
+step "Reporting"
+estimate_parasitics -global_routing
+report_stage 6_1_global_route
+report_design_area
+
 # Repair antennas. The kit's LEFs carry no antenna rules, so the check finds nothing to mend on
 # this kit, and the step stays for the rules of another.
 step "Repairing antennas"
 repair_antennas -iterations 5
 check_antennas -report_file $out/6_1_global_route_antennas.rpt
-
-# Report
-step "Reporting"
-estimate_parasitics -global_routing
-report_stage 6_1_global_route
-report_design_area
 write_db $out/6_1_global_route.odb
