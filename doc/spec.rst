@@ -820,8 +820,9 @@ compare logic of those six ways. At the east edge the age macro stands above
 the history macro, both MY, with a 1.08 um gap between them, and faces the
 predictor (R0) at the top of the east edge across a 24.1 um column that holds
 the sampler. The gap keeps the age macro's lowest pin clear of the history
-macro, which abutting it broke the M4 spacing rule, and the floorplan check
-holds every pair of macros at least 1.08 um apart. The pipeline control, the
+macro, which abutting it broke the M4 spacing rule. The gap comes out at
+1.06 um once the macros snap to the M4 track grid, and the floorplan check
+holds every pair of macros at least 1 um apart. The pipeline control, the
 write buffers and the port registers fill the strip of about 56 um along the
 south edge. Placement blockages keep cells 2.0 um clear of each macro's east
 and west edges, where its pins are reached, and 1.08 um clear of its north and
