@@ -85,6 +85,7 @@
   "bench": {
     "top": "llc_tb",
     "files": [
+      "tb/macro_fault.sv",
       "tb/apb_master.sv",
       "tb/jtag_master.sv",
       "tb/link_checker.sv",
@@ -97,6 +98,7 @@
     "plusargs": [
       "+test=workload",
       "+test=mbist",
+      "+test=mbist_faults",
       "+test=hazard",
       "+test=sampler",
       "+test=errors",

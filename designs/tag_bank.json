@@ -63,6 +63,7 @@
       "rtl/top/llc_slice.sv",
       "rtl/top/llc_tap.sv",
       "rtl/top/llc_training.sv",
+      "tb/macro_fault.sv",
       "tb/apb_master.sv",
       "tb/jtag_master.sv",
       "tb/link_checker.sv",
@@ -75,6 +76,7 @@
     "plusargs": [
       "+test=workload",
       "+test=mbist",
+      "+test=mbist_faults",
       "+test=hazard",
       "+test=sampler",
       "+test=errors",

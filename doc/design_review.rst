@@ -147,9 +147,10 @@ Review of the plan
      - Traffic is fenced and drained before the test, done waits for the
        compare pipeline, and the clear sweep runs afterwards.
      - ``+test=mbist``: start in mid-traffic, traffic resumes, done held after
-       the run. The fail path with a faulty macro is not covered: the
-       testbench drives only the slice's ports and cannot make a macro model
-       fail. The MBIST controller's default state is not covered either.
+       the run. ``+test=mbist_faults``: a stuck-at fault in a tag macro and in
+       a predictor and a coupling fault in a history macro, planted in the
+       macro models one at a time, each reported as exactly its macro.
+       The MBIST controller's default state is not covered.
    * - R11
      - moderate
      - A handshake in the cycle a reset was asserted completed on a

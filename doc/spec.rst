@@ -280,7 +280,10 @@ only) write the data as given and never OR it into the row. A write cycle of
 a fakeram also loads ``rd_out`` with the row's old contents, as the kit's
 model does, and ``rd_out`` holds while ``ce_in`` is low. The register file
 holds its read data while ``ren_in`` is low, and a read of the row written in
-the same cycle returns the old data.
+the same cycle returns the old data. The testbench can plant a stuck-at or a
+coupling fault in one model for the MBIST runs (Duduk-LLC verification,
+section Planted macro faults), and with no fault planted the models behave as
+described here.
 
 Bank pipeline
 =============

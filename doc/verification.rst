@@ -40,8 +40,8 @@ starts, each measured figure on a line ``FIGURE name value``, a summary of the
 requests, results and flits checked, and ends with ``BENCH PASS`` or
 ``BENCH FAIL``. A watchdog fails a run that is still going after 20,000
 ``clk`` cycles, or 30,000 for ``+test=mbist``, ``+test=reset_main``,
-``+test=reset_tap`` and ``+test=sampler``, 40,000 for ``+test=optgen`` and
-``+test=window``, or 100,000 for ``+test=ways``.
+``+test=reset_tap`` and ``+test=sampler``, 40,000 for ``+test=mbist_faults``,
+``+test=optgen`` and ``+test=window``, or 100,000 for ``+test=ways``.
 
 Runs
 ----
@@ -72,6 +72,14 @@ are those that the run printed on the RTL.
        shift, which must keep the start bit at 1.
      - ``mbist_cycles`` 5226, from the Update-DR of the start bit to the
        Capture-DR that first reads done
+   * - ``mbist_faults``
+     - MBIST through the TAP three times on a quiet slice, each time with one
+       fault planted in one macro model (see Planted macro faults): a
+       stuck-at bit in tag macro 1 of bank 5, a coupling fault in the history
+       macro of bank 2 and a stuck-at bit in the predictor of bank 7. Each
+       test must report exactly that macro as failing and the other 55 as
+       passing. A request after the last test must get its result.
+     - MBIST done in clk cycles (5314 each)
    * - ``hazard``
      - First insertions after reset and the aging case; one set every 2, 3, 4
        and 5 cycles; two sets of one bank alternating every 2 cycles; two
@@ -145,12 +153,10 @@ are those that the run printed on the RTL.
 
 Every run also prints the cycles from the release of ``rst_n`` to
 ``req_ready`` (263) and the unloaded latency from request to result (9
-cycles). The eleven runs took 30 s together in Verilator when the sign-off
-command last ran them for the tag bank, on a machine busy with other jobs,
-and about 11 s of it each went to the ``ways`` and ``window`` runs. The runs
-that did not change took 25% longer there than in the run before, which took
-16 s for the bench before the last change, so the bench takes about 24 s on
-a quiet machine.
+cycles). The twelve runs took 23 s together in Verilator when the sign-off
+command last ran them for the tag bank, on a machine busy with other jobs.
+The ``window`` and ``ways`` runs took 8.2 s and 6.8 s of it, and
+``mbist_faults`` 1.6 s.
 
 The decision that a reuse depends on alone is read back one at a time. Each
 access of a line that returns to a full position carries a PC signature that
@@ -161,6 +167,57 @@ cancelled by a later one in the other direction, and the totals of the
 counters cannot show a fault that swaps an up for a down. The other reuses of
 the pattern share a few signatures in each set and are checked through the
 totals alone.
+
+Planted macro faults
+--------------------
+
+The macro models in ``rtl/macros/`` can carry one planted fault, for the
+MBIST runs alone. The package ``macro_fault`` (``tb/macro_fault.sv``) belongs
+to the testbench. Every model enrols its hierarchical name with it at time 0.
+The testbench then plants a fault by bank, macro (numbered as in
+MBIST_STATUS) and cell, and removes it after reading the result. Planting
+fails the run unless exactly one model matches. The models are not
+synthesized, and with no fault planted they behave as the Duduk-LLC
+specification describes. The testbench never names a signal inside the
+slice, as the sign-off command requires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Fault
+     - Behaviour in the model
+   * - stuck-at
+     - Every read of the row returns the chosen bit at the stuck value. The
+       stored row is unchanged, so removing the fault restores the macro.
+   * - coupling
+     - A write that takes the aggressor bit from 0 to 1 (or from 1 to 0)
+       forces the victim bit of another row to the chosen value, which is an
+       idempotent coupling fault.
+
+These faults were planted:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Macro
+     - Fault
+     - Cells
+   * - tag macro 1 of bank 5
+     - stuck-at 1
+     - bit 77 of row 90
+   * - history macro of bank 2
+     - coupling
+     - a rise of bit 13 of row 197 forces bit 40 of row 49 to 0
+   * - predictor of bank 7
+     - stuck-at 0
+     - bit 63 of row 127, the predictor's last row
+
+The coupling fault's aggressor bit holds 0 in the checkerboard background of
+row 197, so only the inverted March writes raise it. A March test that lost
+its inversion would leave the fault unseen. The predictor's fault sits in its
+last row, so a test that skips rows of the register file misses it.
 
 Reference model
 ===============
@@ -243,15 +300,21 @@ below come from these commands on the final bench.
      - Mutants, all modules (bar 26)
      - Mutants, control (bar 14)
    * - ``tag_bank``
-     - 98.9% (468 of 473)
-     - 99.0% (189 of 191)
-     - 25 of 30
+     - 99.4% (473 of 476)
+     - 99.5% (190 of 191)
+     - 27 of 30
      - 17 of 20
    * - ``llc_slice``
-     - 99.2% (888 of 895)
-     - 99.3% (420 of 423)
+     - 99.4% (893 of 898)
+     - 99.5% (421 of 423)
      - 29 of 30
      - 16 of 20
+
+The bank's mutants were counted again after the ``mbist_faults`` run was
+added, which raised the bank from 25 to 27 of 30. It catches the March
+inversion stuck at 0 (mutant 18), because the coupling fault's aggressor then
+never rises, and the predictor left out of MBIST (mutant 21), because the
+predictor's stuck-at fault then goes unreported.
 
 The bench before these figures caught 27 of the slice's 30 mutants and 15 of
 its 20 control mutants. Three of its survivors were gaps that the runs now
@@ -281,10 +344,7 @@ No run reaches this code, and no run can:
 
    * - Code
      - Reason
-   * - ``mbist_collar.sv``, lines 60 and 61
-     - A fail bit is set only by a macro that returns wrong data. The macro
-       models never fail, and the testbench cannot reach inside the slice.
-   * - ``tag_lookup.sv``, lines 103 to 105
+   * - ``tag_lookup.sv``, lines 119 to 121
      - A state bit is corrected only for a syndrome equal to the column of a
        state bit, which only an injection mask of three bits makes. The
        interface specification leaves such masks undefined.
@@ -304,15 +364,9 @@ slice in a run that the specification defines:
    * - 4
      - A state-bit correction of way 7 (``tag_lookup.sv``), which needs a
        three-bit injection mask.
-   * - 10
+   * - 11
      - Bit 7 of the age sweep's row inverted. The sweep still writes all 256
        rows before the bank is ready.
-   * - 19
-     - The March inversion stuck at 0. The data are written and expected
-       alike, so a fault-free macro passes either way.
-   * - 22
-     - The predictor left out of MBIST. It passes with fault-free models, and
-       the sweep after the test writes every counter.
    * - 26
      - Bit 124 of a functional tag write set to 1. No logic reads bits
        [127:117], and the March test writes every row before it reads it.
@@ -558,8 +612,6 @@ of the west column's copy of the B2 tag and must fail. The proof takes about
 What is not verified yet
 ========================
 
-* The bank's bar for mutants of all modules. It catches 25 of 30 against 26,
-  and its survivors are listed in Coverage and mutants.
 * Gate-level simulation of the synthesized and final netlists, which the
   sign-off command runs once the layout work gives the netlists.
 * The scan shift simulation on the final netlists of the frozen RTL.
@@ -570,9 +622,7 @@ What is not verified yet
   set's accesses (a surviving slice mutant), and the range of entry 0 of a
   buffered history row, which no decision that rests on one full position
   reaches.
-* The MBIST fail path. The testbench drives only the slice's ports and cannot
-  make a macro model fail, so no run shows a fail bit set. The MBIST
-  controller's default state is not reached either.
+* The MBIST controller's default state, which no run reaches.
 * Two lines of one sampled set that share a row and a tag hash (see Reference
   model). No run checks that the RTL treats them as one line.
 * The tag bank on its own. It is verified only as an instance in the slice.

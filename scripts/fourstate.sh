@@ -30,7 +30,8 @@ mkdir -p "$out"
 rtl=$("$python" -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') || fail "cannot read design.json"
 mapfile -t rtl <<< "$rtl"
 macros=(rtl/macros/fakeram_256x128.sv rtl/macros/fakeram_256x64.sv rtl/macros/fakeregfile_128x64.sv)
-for file in "${rtl[@]}" "${macros[@]}" "$bench"; do
+faults=tb/macro_fault.sv
+for file in "${rtl[@]}" "${macros[@]}" "$faults" "$bench"; do
   [ -f "$file" ] || fail "missing source $file"
 done
 
@@ -45,7 +46,7 @@ fi
 
 # Compile
 echo "fourstate: compiling ${#rtl[@]} RTL files, ${#macros[@]} macro models and the bench with Icarus"
-iverilog -g2012 -o "$out/fourstate.vvp" "${roots[@]}" "$bench" "${rtl[@]}" "${macros[@]}" "$kit_cells" "${extra[@]}" \
+iverilog -g2012 -o "$out/fourstate.vvp" "${roots[@]}" "$faults" "$bench" "${rtl[@]}" "${macros[@]}" "$kit_cells" "${extra[@]}" \
   > "$out/compile.log" 2>&1
 status=$?
 notes=$(grep -c "sorry:" "$out/compile.log")

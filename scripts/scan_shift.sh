@@ -68,7 +68,7 @@ done
 # Copy the kit's combinational models for both flavours, without the UDP tables that Verilator
 # does not read; scan_cells.v stands in for the sequential ones
 echo "scan_shift: preparing cell models from $cells"
-models=()
+models=(tb/macro_fault.sv)
 for file in "$cells"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_*.v; do
   name=$(basename "$file" .v)
   sed '/^primitive/,/^endprimitive/d' "$file" > "$work/cells/$name.v"

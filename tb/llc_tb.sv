@@ -288,6 +288,7 @@ module llc_tb;
   bit      mbist_fence = 1'b0;
   longint  mbist_fence_cycle = 0;
   longint  mbist_start_cycle = 0;
+  bit      mbist_started = 1'b0;
 
   // Background traffic
   bit             background_on = 1'b0;
@@ -971,8 +972,22 @@ module llc_tb;
     mbist_fence = 1'b1;
   endtask
 
-  // Poll the done bit, then read every fail bit
-  task automatic mbist_wait_done(input realtime start_time, input string where, output longint cycles);
+  // Name the macros whose fail bits are set
+  function automatic string failing_macros(input logic [MBIST_STATUS_BITS-2:0] fails);
+    string names [BANK_MACROS] = '{"tag macro 0", "tag macro 1", "tag macro 2", "tag macro 3", "age", "history",
+                                   "predictor"};
+    string listed = "";
+    for (int i = 0; i < MBIST_STATUS_BITS - 1; i++) begin
+      if (fails[i] !== 1'b0) begin
+        listed = {listed, listed == "" ? "" : ", ", $sformatf("bank %0d %s", i / BANK_MACROS, names[i % BANK_MACROS])};
+      end
+    end
+    return listed == "" ? "every macro passes" : listed;
+  endfunction
+
+  // Poll the done bit, then read every fail bit and compare it with the expected failing macros
+  task automatic mbist_wait_done(input realtime start_time, input string where, output longint cycles,
+                                 input logic [MBIST_STATUS_BITS-2:0] expected = '0);
     logic [63:0] data;
     int polls = 0;
     cycles = 0;
@@ -990,10 +1005,11 @@ module llc_tb;
     if (data[0] !== 1'b1) begin
       fail($sformatf("%s: MBIST done fell before the status was read", where));
     end
-    if (data[MBIST_STATUS_BITS-1:1] !== '0) begin
-      fail($sformatf("%s: MBIST fail bits %h", where, data[MBIST_STATUS_BITS-1:1]));
+    if (data[MBIST_STATUS_BITS-1:1] !== expected) begin
+      fail($sformatf("%s: MBIST fail bits %h, expected %h", where, data[MBIST_STATUS_BITS-1:1], expected));
     end
-    $display("%s: MBIST done after %0d clk cycles, fail bits %h", where, cycles, data[MBIST_STATUS_BITS-1:1]);
+    $display("%s: MBIST done after %0d clk cycles, fail bits %h (%s)", where, cycles, data[MBIST_STATUS_BITS-1:1],
+             failing_macros(data[MBIST_STATUS_BITS-1:1]));
   endtask
 
   task automatic mbist_expect_not_done(input string where);
@@ -1192,6 +1208,49 @@ module llc_tb;
     apb_expect(REG_STATUS, STATUS_READY, STATUS_READY | STATUS_MBIST_RUNNING, "after the start bit was cleared");
     stop_background();
     check_counts("after MBIST");
+  endtask
+
+  // Fail bit of one macro of one bank, as MBIST_STATUS gives it above the done bit
+  function automatic logic [MBIST_STATUS_BITS-2:0] macro_fail(input int bank, input int macro);
+    return (MBIST_STATUS_BITS - 1)'(1) << (bank * BANK_MACROS + macro);
+  endfunction
+
+  // Run MBIST through the TAP with one planted fault, expect exactly its macro to fail, then remove the fault
+  task automatic mbist_with_fault(input string where, input int found, input int bank, input int macro);
+    realtime start_time;
+    longint cycles;
+    if (found != 1) begin
+      fail($sformatf("%s: the fault matched %0d macro models, expected one", where, found));
+    end
+    mbist_write_start(1'b0, mbist_started, {where, ": clear the start bit"});
+    mbist_start(start_time);
+    mbist_started = 1'b1;
+    mbist_wait_done(start_time, where, cycles, macro_fail(bank, macro));
+    macro_fault::remove();
+  endtask
+
+  // MBIST through the TAP with a stuck-at, a coupling and a predictor fault, one at a time
+  task automatic test_mbist_faults();
+    int found;
+    u_jtag.idle();
+
+    $display("mbist_faults: bit 77 of row 90 stuck at 1 in tag macro 1 of bank 5");
+    found = macro_fault::plant_stuck(5, 1, 90, 77, 1'b1);
+    mbist_with_fault("stuck-at in bank 5 tag macro 1", found, 5, 1);
+
+    // Pick the aggressor bit where the checkerboard holds 0, so that only the inverted March writes raise it
+    $display("mbist_faults: a rise of bit 13 of row 197 forces bit 40 of row 49 to 0 in the history macro of bank 2");
+    found = macro_fault::plant_coupling(2, 5, 197, 13, 1'b1, 49, 40, 1'b0);
+    mbist_with_fault("coupling in bank 2 history macro", found, 2, 5);
+
+    $display("mbist_faults: bit 63 of row 127 stuck at 0 in the predictor of bank 7");
+    found = macro_fault::plant_stuck(7, 6, 127, 63, 1'b0);
+    mbist_with_fault("stuck-at in bank 7 predictor", found, 7, 6);
+
+    $display("mbist_faults: traffic resumes");
+    send(3, SET_PROBE, new_tag(), PC_NEUTRAL, OP_PROBE);
+    wait_idle();
+    check_counts("after MBIST with faults");
   endtask
 
   // Append a step of a line-protocol case
@@ -2845,6 +2904,7 @@ module llc_tb;
     wait (clocks_running);
     case (test_name)
       "mbist": limit = 30000;
+      "mbist_faults": limit = 40000;
       "reset_main": limit = 30000;
       "reset_tap": limit = 30000;
       "sampler": limit = 30000;
@@ -2865,6 +2925,7 @@ module llc_tb;
     case (test_name)
       "workload": test_workload();
       "mbist": test_mbist();
+      "mbist_faults": test_mbist_faults();
       "hazard": test_hazard();
       "sampler": test_sampler();
       "errors": test_errors();

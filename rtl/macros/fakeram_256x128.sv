@@ -10,18 +10,27 @@ module fakeram_256x128 (
 );
 
   logic [127:0] memory [256];
+  int place;
+
+  // Enrol for planted faults
+  initial begin
+    place = macro_fault::enrol($sformatf("%m"));
+  end
 
   // Read the addressed row, old contents on a write
   always_ff @(posedge clk) begin
     if (ce_in) begin
-      rd_out <= memory[addr_in];
+      rd_out <= macro_fault::read(place, int'(addr_in), memory[addr_in]);
     end
   end
 
-  // Write the whole row
+  // Write the whole row, and a coupled bit when a fault is planted
   always_ff @(posedge clk) begin
     if (ce_in && we_in) begin
       memory[addr_in] <= wd_in;
+      if (macro_fault::couples(place, int'(addr_in), memory[addr_in], wd_in)) begin
+        memory[macro_fault::victim_row][macro_fault::victim_bit] <= macro_fault::victim_value;
+      end
     end
   end
 
