@@ -479,6 +479,17 @@ doc-tables: scan-check-final handoff
 	TOP_DB=$(TOP)/6_final.odb BANK_DB=$(BANK)/6_final.odb HANDOFF=$(HANDOFF) RUN="$(DOC_RUN)" OUT=doc/generated \
 	  $(OPENROAD) scripts/write_integration_tables.tcl
 
+# MBIST through the TAP on both final netlists, with no fault and with each planted fault, then
+# the case in which a planted fault is expected to pass, which must fail
+.PHONY: mbist-netlist
+mbist-netlist:
+	TOP_NETLIST=$(TOP)/6_final.v BANK_NETLIST=$(BANK)/6_final.v OUT=$(BUILD)/mbist_netlist THREADS=$(THREADS) \
+	  bash scripts/mbist_netlist.sh
+	! TOP_NETLIST=$(TOP)/6_final.v BANK_NETLIST=$(BANK)/6_final.v OUT=$(BUILD)/mbist_netlist THREADS=$(THREADS) \
+	  CASE=tests/cases/mbist_netlist_fault_unexpected.args bash scripts/mbist_netlist.sh > $(BUILD)/mbist_netlist_case.log 2>&1
+	@grep -E "^mbist_netlist: status" $(BUILD)/mbist_netlist_case.log
+	@echo "The MBIST netlist check fails when a planted fault is expected to pass"
+
 # Pictures of both routed levels, without the supply straps
 .PHONY: pictures
 pictures: $(BANK)/6_final.odb $(TOP)/6_final.odb
@@ -494,7 +505,7 @@ signoff: export SETUP_FLOOR = -100000
 signoff: bank-final bank-views top-final top-gds handoff
 	signoff run signoff/tag_bank.toml -j $(THREADS) --out $(BUILD)/signoff/tag_bank
 	signoff run signoff/llc_slice.toml -j $(THREADS) --out $(BUILD)/signoff/llc_slice
-	$(MAKE) THREADS=$(THREADS) scan-check-final scan-shift-final fourstate flat-timing targets
+	$(MAKE) THREADS=$(THREADS) scan-check-final scan-shift-final fourstate flat-timing targets mbist-netlist
 
 # Continuous integration: function checks of both levels, the bank through global placement,
 # early sign-off of both levels and the floorplan check

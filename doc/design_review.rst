@@ -150,6 +150,7 @@ Review of the plan
        the run. ``+test=mbist_faults``: a stuck-at fault in a tag macro and in
        a predictor and a coupling fault in a history macro, planted in the
        macro models one at a time, each reported as exactly its macro.
+       ``make mbist-netlist`` plants the same faults in the final netlists.
        The MBIST controller's default state is not covered.
    * - R11
      - moderate

@@ -218,6 +218,8 @@ The coupling fault's aggressor bit holds 0 in the checkerboard background of
 row 197, so only the inverted March writes raise it. A March test that lost
 its inversion would leave the fault unseen. The predictor's fault sits in its
 last row, so a test that skips rows of the register file misses it.
+``scripts/mbist_netlist.sh`` plants the same three faults in the final
+netlists (see MBIST on the final netlists).
 
 Reference model
 ===============
@@ -429,12 +431,13 @@ Checks beside sign-off
 ======================
 
 The sign-off command judges each level by itself and runs the testbench in
-two-state Verilator. Four short checks of the project's own cover what it
+two-state Verilator. Five short checks of the project's own cover what it
 leaves out: a four-state simulation of the resets, timing of the slice flat
 across its banks, the floorplan and Vt targets that no sign-off check
-measures, and a proof that a change of the bank's RTL meant to keep its
-function keeps it. Each check prints its steps as it runs, ends with a line that says
-PASS or FAIL, and exits with a non-zero status on a failure and whenever it
+measures, a proof that a change of the bank's RTL meant to keep its
+function keeps it, and MBIST through the TAP on the final netlists. Each
+check prints its steps as it runs, ends with a line that says PASS or FAIL,
+and exits with a non-zero status on a failure and whenever it
 cannot run (a missing tool, file or report section, or a crash). Each has a
 bad input in ``tests/cases/`` on which it must fail.
 
@@ -458,11 +461,16 @@ bad input in ``tests/cases/`` on which it must fail.
    * - bank equivalence
      - ``BASE=COMMIT OUT=DIR yosys -q -c scripts/equiv_bank.tcl``
      - ``equiv_west_tag_swapped.patch``
+   * - MBIST on the final netlists
+     - ``OUT=DIR bash scripts/mbist_netlist.sh``
+     - ``mbist_netlist_fault_unexpected.args``
 
 You give a bad input with ``CASE=tests/cases/NAME``. A Tcl case is sourced
 after the database or the constraints are read. A SystemVerilog case is
 elaborated as a second top beside the four-state testbench and forces a
 signal of it. A patch case is applied to a copy of the RTL before the proof.
+An ``.args`` case holds the plusargs of one netlist MBIST run, which replace
+the script's own runs.
 
 Four-state reset simulation
 ---------------------------
@@ -608,6 +616,77 @@ of the west column's copy of the B2 tag and must fail. The proof takes about
      - 50,740 pairs, all proven
    * - the same with ``equiv_west_tag_swapped.patch``
      - fails: ``u_lookup.buffer_match`` of ways 0 to 5 unproven
+
+MBIST on the final netlists
+---------------------------
+
+``scripts/mbist_netlist.sh`` runs MBIST as a tester does, on the slice's final
+netlist with the bank's final netlist in all eight places. The testbench
+``tb/mbist/mbist_netlist_tb.sv`` holds every functional input idle, releases
+the three resets and waits for ``req_ready``. Through the TAP alone it then
+reads IDCODE, writes the start bit in MBIST_CONTROL, polls done in
+MBIST_STATUS with one-bit scans, and reads all 57 bits. A run passes when done
+reads 1, the 56 fail bits equal the expected ones, ``req_ready`` is high
+again, and the TAP access from the IDCODE scan to the end of the status read
+takes fewer than 40,000 ``clk`` cycles. It prints that count.
+
+Verilator builds the netlists once, with the kit's combinational cell models
+from ``$FLOW_HOME/platforms/asap7/verilog/stdcell`` (copied into ``OUT``
+without their UDP tables and renamed for the LVT cells),
+``tb/scan/scan_cells.v`` for the flops, latches and clock gates, whose kit
+models Verilator cannot read, and the macro models in ``rtl/macros/``. The
+build is reused while no input is newer. The script makes four runs: one with
+no fault, and one with each fault of Planted macro faults, in the tag macro of
+bank 5, the history macro of bank 2 and the predictor of bank 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Variable
+     - Default
+   * - ``TOP_NETLIST``, ``BANK_NETLIST``
+     - ``build/llc_slice/6_final.v``, ``build/tag_bank/6_final.v``
+   * - ``OUT``
+     - ``build/mbist_netlist``, which receives the build and a log per run
+   * - ``THREADS``
+     - 4, for the build
+   * - ``CASE``
+     - none; ``tests/cases/NAME.args`` replaces the four runs by its own
+
+``make mbist-netlist`` runs the script on ``$(TOP)/6_final.v`` and
+``$(BANK)/6_final.v`` and then with ``mbist_netlist_fault_unexpected.args``,
+which plants the tag macro's stuck-at fault but expects every macro to pass,
+and must fail. ``make signoff`` runs it after the other checks.
+
+The script has run only on the first routed netlists of both levels, which
+were built from the RTL before freeze. Their bank ports and the TAP and MBIST
+protocol are those of the frozen RTL. The build took 358 to 438 s on two
+threads, and each run 1.0 to 2.5 s for its 7.2 us of simulated time, on a
+machine busy with other jobs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 38 28
+
+   * - Run
+     - MBIST_STATUS fail bits
+     - ``clk`` cycles
+   * - no fault
+     - none, all 56 macros pass
+     - 7,890 through the TAP, done 5,362 after the start bit
+   * - stuck-at, tag macro 1 of bank 5
+     - bank 5 tag macro 1 alone
+     - the same
+   * - coupling, history macro of bank 2
+     - bank 2 history alone
+     - the same
+   * - stuck-at, predictor of bank 7
+     - bank 7 predictor alone
+     - the same
+   * - ``mbist_netlist_fault_unexpected.args``
+     - bank 5 tag macro 1, against none expected, so the run fails
+     - the same
 
 What is not verified yet
 ========================
