@@ -78,6 +78,7 @@ foreach net [$block getNets] {
 # resizer keeps the extracted parasitics of the nets that it leaves alone and needs the wire
 # estimates only to size new repeaters.
 set_parasitics
+global_route -start_incremental
 set clock_nets [clock_network_nets]
 foreach net $clock_nets {
   $net setDoNotTouch 1
@@ -151,15 +152,17 @@ dict for {name net} $touched {
   }
 }
 
-# Route the touched nets again in detail. Global routing is not repeated, so that every other net
-# keeps its guides and its wires.
+# Route the touched nets again, globally for their guides and then in detail. The detailed router
+# leaves a net without guides unrouted.
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 if {[dict size $touched]} {
   step "Routing the changes"
-  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+  global_route -end_incremental -allow_congestion -congestion_report_file $out/${eco_db}_congestion.rpt
   detailed_route -output_drc $out/${eco_db}_drc.rpt -verbose 1
 }
 check_antennas -report_file $out/${eco_db}_antennas.rpt
-if {![design_is_routed]} {
+write_db $out/$eco_db.odb
+if {![design_is_routed -verbose]} {
+  file rename -force $out/$eco_db.odb $out/${eco_db}_unrouted.odb
   error "the design has unrouted nets after the ECO"
 }
-write_db $out/$eco_db.odb
