@@ -277,7 +277,7 @@ $(TOP)/4_2_scan.odb $(TOP)/scan_chains.txt &: $(TOP)/scan.stamp
 top-cts: $(TOP)/4_3_cts.odb
 top-route: $(TOP)/5_2_route.odb
 top-eco: $(TOP)/5_3_eco.odb
-top-final: $(TOP)/6_final.odb
+top-final: $(TOP)/6_final.odb signoff/llc_slice.bumps.toml
 top-gds: $(TOP)/6_final.gds
 
 TOP_STAGE = flow/settings.tcl flow/llc_slice.corners.tcl
@@ -316,6 +316,18 @@ $(TOP)/final.stamp: $(TOP)/5_3_eco.odb FORCE
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP_SPEF) &: $(TOP)/final.stamp
 	$(TOP_RUN) $(OPENROAD) flow/llc_slice.final.tcl 2>&1 | tee $(TOP)/6_final.log
+
+# Bump feed points for the IR check, from the M9 and M8 straps of the final database that the check
+# reads. The generator must first fail on a grid whose M9 straps stand at the bump pitch.
+$(TOP)/bumps.stamp: $(TOP)/6_final.odb FORCE
+	$(call refresh,$< flow/settings.tcl scripts/write_bumps.tcl tests/cases/bumps_sparse_straps.tcl)
+
+signoff/llc_slice.bumps.toml: $(TOP)/bumps.stamp
+	! $(TOP_RUN) DB=$(TOP)/6_final.odb BUMPS=$(TOP)/6_bumps_case.toml CASE=tests/cases/bumps_sparse_straps.tcl \
+	  $(OPENROAD) scripts/write_bumps.tcl > $(TOP)/6_bumps_case.log 2>&1
+	test ! -e $(TOP)/6_bumps_case.toml
+	@echo "The bump generator fails on a grid whose M9 straps stand at the bump pitch"
+	$(TOP_RUN) DB=$(TOP)/6_final.odb BUMPS=$@ $(OPENROAD) scripts/write_bumps.tcl 2>&1 | tee $(TOP)/6_bumps.log
 
 # Stream the slice with the cells' GDS and the bank's own GDS merged in. The kit has no layout for
 # its SRAMs, which stay empty.

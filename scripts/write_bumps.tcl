@@ -1,52 +1,145 @@
-#!/usr/bin/env tclsh
 # Bump feed points for sign-off
 
-# Usage: tclsh scripts/write_bumps.tcl > signoff/llc_slice.bumps.toml
-# The bump grid is the one flow/settings.tcl gives the power grid and the IR check.
+# Usage: LEVEL=llc_slice OUT=build/llc_slice THREADS=4 DB=build/llc_slice/6_final.odb
+#   BUMPS=signoff/llc_slice.bumps.toml openroad -exit scripts/write_bumps.tcl
+# A CASE file, if given, is sourced after the database is read, to show that a bad grid fails.
 
-set die_width 690.0
-set die_height 350.1
-set pad_size 16.0
-set points_per_pad 5
+source flow/settings.tcl
 
-# Read the grid's figures from the flow's settings, so that both stay alike
-set settings [open [file join [file dirname [info script]] .. flow settings.tcl]]
-foreach line [split [read $settings] \n] {
-  if {[regexp {^set (bump_pitch|bump_x|bump_y|m9_width|top_spacing) ([0-9.]+)$} $line -> name value]} {
-    set $name $value
-  }
-}
-close $settings
-foreach name {bump_pitch bump_x bump_y m9_width top_spacing} {
-  if {![info exists $name]} {
-    error "flow/settings.tcl does not set $name"
-  }
+set database $::env(DB)
+set output $::env(BUMPS)
+read_db $database
+if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
+  puts "Applying case $::env(CASE)"
+  source $::env(CASE)
 }
 
-# Place each bump's points on its rail's M9 strap, spread over the pad's height
-set strap_offset [expr {($m9_width + $top_spacing) / 2}]
-set step [expr {$pad_size / ($points_per_pad - 1)}]
-set points [dict create VDD {} VSS {}]
-for {set i 0} {$bump_x + $i * $bump_pitch < $die_width} {incr i} {
-  for {set j 0} {$bump_y + $j * $bump_pitch < $die_height} {incr j} {
-    set net [expr {($i + $j) % 2 ? "VSS" : "VDD"}]
-    set side [expr {$net eq "VDD" ? -1 : 1}]
-    set x [expr {$bump_x + $i * $bump_pitch + $side * $strap_offset}]
-    for {set k 0} {$k < $points_per_pad} {incr k} {
-      set y [expr {$bump_y + $j * $bump_pitch - $pad_size / 2 + $k * $step}]
-      dict lappend points $net [format {["M9", %.3f, %.3f]} $x $y]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+# The package drawing does not give the bump's size yet, so each bump is taken as a 16 um square
+set bump_size 16.0
+set half [expr {$bump_size / 2}]
+
+# Read the straps of both rails on M9 and M8
+proc straps {net layer} {
+  global block dbu
+  set found {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} {
+        continue
+      }
+      lappend found [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
     }
   }
+  return $found
+}
+
+foreach net {VDD VSS} {
+  foreach layer {M9 M8} {
+    dict set grid $net $layer [straps $net $layer]
+    puts "$net has [llength [dict get $grid $net $layer]] straps on $layer"
+  }
+}
+
+# Find the feed points of one bump: where its rail's M9 straps under the footprint cross the rail's
+# M8 straps, since the grid's nodes lie there, or else on each M9 strap level with the bump
+proc feeds {net x y} {
+  global grid half
+  set left [expr {$x - $half}]
+  set right [expr {$x + $half}]
+  set bottom [expr {$y - $half}]
+  set top [expr {$y + $half}]
+  set points {}
+  foreach strap [dict get $grid $net M9] {
+    lassign $strap strap_left strap_bottom strap_right strap_top
+    set middle [expr {($strap_left + $strap_right) / 2}]
+    if {$middle < $left || $middle > $right || $strap_top < $bottom || $strap_bottom > $top} {
+      continue
+    }
+    set crossings {}
+    foreach cross [dict get $grid $net M8] {
+      lassign $cross cross_left cross_bottom cross_right cross_top
+      set level [expr {($cross_bottom + $cross_top) / 2}]
+      if {$level >= $bottom && $level <= $top && $level >= $strap_bottom && $level <= $strap_top
+          && $middle >= $cross_left && $middle <= $cross_right} {
+        lappend crossings [list $middle $level]
+      }
+    }
+    if {[llength $crossings] == 0} {
+      set level [expr {min(max($y, $strap_bottom, $bottom), $strap_top, $top)}]
+      set crossings [list [list $middle $level]]
+    }
+    lappend points {*}$crossings
+  }
+  return [lsort -real -index 0 [lsort -real -index 1 $points]]
+}
+
+# Step each rail's bump grid over the die: VDD from the grid's origin, VSS offset by half a pitch
+# in x and y
+set die_left [expr {[$die xMin] / double($dbu)}]
+set die_bottom [expr {[$die yMin] / double($dbu)}]
+set die_right [expr {[$die xMax] / double($dbu)}]
+set die_top [expr {[$die yMax] / double($dbu)}]
+set origins [dict create VDD [list $bump_x $bump_y] \
+  VSS [list [expr {$bump_x + $bump_pitch / 2}] [expr {$bump_y + $bump_pitch / 2}]]]
+set missing 0
+foreach net {VDD VSS} {
+  lassign [dict get $origins $net] origin_x origin_y
+  set first_column [expr {int(ceil(($die_left - $origin_x) / $bump_pitch))}]
+  set last_column [expr {int(floor(($die_right - $origin_x) / $bump_pitch))}]
+  set first_row [expr {int(ceil(($die_bottom - $origin_y) / $bump_pitch))}]
+  set last_row [expr {int(floor(($die_top - $origin_y) / $bump_pitch))}]
+  set bumps {}
+  set count 0
+  for {set i $first_column} {$i <= $last_column} {incr i} {
+    for {set j $first_row} {$j <= $last_row} {incr j} {
+      set x [expr {$origin_x + $i * $bump_pitch}]
+      set y [expr {$origin_y + $j * $bump_pitch}]
+      set points [feeds $net $x $y]
+      if {[llength $points] == 0} {
+        puts [format "FAIL  %s bump at (%.3f, %.3f): no M9 strap of %s under its %.0f um footprint" \
+          $net $x $y $net $bump_size]
+        incr missing
+      }
+      lappend bumps [list $x $y $points]
+      incr count [llength $points]
+    }
+  }
+  dict set sites $net $bumps
+  puts "$net has [llength $bumps] bumps and $count feed points"
+}
+
+# Stop before writing, so that sign-off never reads points that miss a bump
+if {$missing > 0} {
+  puts "$missing bumps find no strap of their rail, $output is not written"
+  exit 1
 }
 
 # Write the table
-puts "# Slice bump feed points, written by scripts/write_bumps.tcl: do not edit"
-puts "# Each bump feeds its rail's M9 strap at five points over its 16 um pad."
-puts "\[power\]"
-dict for {net list} $points {
-  puts "sources.$net = \["
-  foreach point $list {
-    puts "  $point,"
+set temporary $output.new
+set file [open $temporary w]
+puts $file "# Slice bump feed points, generated by scripts/write_bumps.tcl from $database: do not edit"
+puts $file [format "# VDD bumps stand on a %g um grid from (%g, %g) um, and VSS bumps on the same grid offset" \
+  $bump_pitch $bump_x $bump_y]
+puts $file [format "# by %g um in x and y. Each bump feeds its rail's M9 straps where they cross the rail's M8" \
+  [expr {$bump_pitch / 2}]]
+puts $file [format "# straps under its %g um footprint." $bump_size]
+puts $file "\[power\]"
+foreach net {VDD VSS} {
+  puts $file "sources.$net = \["
+  foreach bump [dict get $sites $net] {
+    lassign $bump x y points
+    puts $file [format "  # bump at (%g, %g)" $x $y]
+    foreach point $points {
+      puts $file [format {  ["M9", %.3f, %.3f],} {*}$point]
+    }
   }
-  puts "\]"
+  puts $file "\]"
 }
+close $file
+file rename -force $temporary $output
+puts "Wrote $output"
