@@ -60,18 +60,22 @@ are those that the run printed on the RTL.
      - 1,400 lookups with random opcodes to the eight banks in turn at full
        rate, then 700 to bank 5 alone, with link traffic throughout. Half of
        the lookups to banks 0 and 4, and a third of those to bank 5, go to a
-       sampled set. Its activity gives
-       the power figures.
-     - ``lookups_per_kcycle`` 1000, ``same_bank_lookups_per_kcycle`` 500
+       sampled set.
+     - ``lookups_per_kcycle`` 1000, ``same_bank_lookups_per_kcycle`` 500;
+       ``workload_start_ns`` 287.1 and ``workload_end_ns`` 3028.8, the
+       window of the lookups
    * - ``mbist``
      - IDCODE, BYPASS, scans that pause in Pause-IR and Pause-DR, an unused
        instruction; an instruction scan from Capture-IR through Exit1-IR to
        Update-IR with no shift, which must load IDCODE; MBIST started through
        the TAP in mid-traffic, done with every fail bit 0, traffic resuming
        and done held after the run; a data scan of MBIST_CONTROL with no
-       shift, which must keep the start bit at 1.
+       shift, which must keep the start bit at 1. Its activity from the
+       start bit to done gives the power and IR figures at both levels,
+       because MBIST draws more than the lookups.
      - ``mbist_cycles`` 5226, from the Update-DR of the start bit to the
-       Capture-DR that first reads done
+       Capture-DR that first reads done; ``mbist_start_ns`` 5573.7 and
+       ``mbist_end_ns`` 10324.1, the same window in time
    * - ``mbist_faults``
      - MBIST through the TAP three times on a quiet slice, each time with one
        fault planted in one macro model (see Planted macro faults): a

@@ -3,6 +3,13 @@ include = ["signoff/llc_slice.limits.toml", "signoff/llc_slice.bumps.toml"]
 design = "design.json"
 patience = 8
 
+# Power and IR drop on the heavier workload, MBIST on every macro from the start bit to done, which
+# draws more than full-rate lookups over their own window at both levels
+[power]
+workload = "test=mbist"
+from_ns = "mbist_start_ns"
+to_ns = "mbist_end_ns"
+
 [files]
 synth = "build/llc_slice/1_synth.v"
 odb = "build/llc_slice/6_final.odb"

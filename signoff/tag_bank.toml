@@ -3,6 +3,13 @@ include = "signoff/tag_bank.limits.toml"
 design = "designs/tag_bank.json"
 patience = 4
 
+# Power and IR drop on the heavier workload, MBIST on every macro from the start bit to done, which
+# draws more than full-rate lookups over their own window at both levels
+[power]
+workload = "test=mbist"
+from_ns = "mbist_start_ns"
+to_ns = "mbist_end_ns"
+
 [files]
 synth = "build/tag_bank/1_synth.v"
 odb = "build/tag_bank/6_final.odb"

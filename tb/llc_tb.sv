@@ -1115,6 +1115,7 @@ module llc_tb;
     logic [TAG_WIDTH-1:0] tag;
     int phase_one = 1400;
     int phase_two = 700;
+    realtime start_time = $realtime;
 
     $display("workload: %0d lookups to distinct banks at full rate", phase_one);
     base = accepted_count;
@@ -1150,6 +1151,10 @@ module llc_tb;
     check_counts("workload");
     $display("FIGURE lookups_per_kcycle %0d", distinct_rate);
     $display("FIGURE same_bank_lookups_per_kcycle %0d", same_rate);
+
+    // Print the lookups' window for the power analysis
+    $display("FIGURE workload_start_ns %0.3f", start_time);
+    $display("FIGURE workload_end_ns %0.3f", $realtime);
   endtask
 
   // MBIST through the TAP, started in mid-traffic
@@ -1187,6 +1192,10 @@ module llc_tb;
     apb_expect(REG_STATUS, STATUS_MBIST_RUNNING, STATUS_READY | STATUS_MBIST_RUNNING, "during MBIST");
     mbist_wait_done(start_time, "mbist", cycles);
     $display("FIGURE mbist_cycles %0d", cycles);
+
+    // Print the test's window, from the start bit to the capture of done, for the power analysis
+    $display("FIGURE mbist_start_ns %0.3f", start_time);
+    $display("FIGURE mbist_end_ns %0.3f", start_time + cycles * clk_period);
 
     $display("mbist: traffic resumes");
     results_before = result_count;
