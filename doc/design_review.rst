@@ -194,8 +194,10 @@ Review of the plan
        the floorplan before placement. A second bump grid offset by 25 um was
        first chosen as well and was withdrawn under S4.
      - Grid-only IR check of ``llc_slice`` on the floorplan, with each bump
-       fed over a 16 um footprint: 1.40% and 1.53% (run R06); sign-off IR of
-       ``tag_bank`` and ``llc_slice`` (not yet)
+       fed over a 16 um footprint: 1.40% and 1.53% (run R06); sign-off IR on
+       the MBIST window (run R15): ``tag_bank`` 0.22% and 0.17%,
+       ``llc_slice`` 2.27% and 2.71%, over its share, with the grid's fix
+       estimated at 1.44% and 1.62% and not yet built
    * - R16
      - moderate
      - ``tdo`` changes on the falling edge of ``tck``; against a 10 ns output
