@@ -195,9 +195,10 @@ Review of the plan
        first chosen as well and was withdrawn under S4.
      - Grid-only IR check of ``llc_slice`` on the floorplan, with each bump
        fed over a 16 um footprint: 1.40% and 1.53% (run R06); sign-off IR on
-       the MBIST window (run R15): ``tag_bank`` 0.22% and 0.17%,
-       ``llc_slice`` 2.27% and 2.71%, over its share, with the grid's fix
-       estimated at 1.44% and 1.62% and not yet built
+       the MBIST window (run R17): ``tag_bank`` 0.22% and 0.17%,
+       ``llc_slice`` 2.62% and 3.20% on the checkerboard of bumps, over its
+       share; a denser grid, estimated at 1.44% and 1.62% on the offset bump
+       grid, is not yet built
    * - R16
      - moderate
      - ``tdo`` changes on the falling edge of ``tck``; against a 10 ns output

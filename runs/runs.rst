@@ -162,7 +162,7 @@ propagated clocks, and the DRC count is the detailed router's.
      - 1 frozen bank
      - 57% with macros
      - r14_signoff_freeze.rst
-   * - R15
+   * - R17
      - both, sign-off IR drop on the MBIST window
      - sign-off power and IR of the first routed databases; grid-only IR of the proposed slice grid
      -
@@ -171,4 +171,4 @@ propagated clocks, and the DRC count is the detailed router's.
      -
      -
      -
-     - r15_signoff_ir.rst
+     - r17_signoff_ir.rst

@@ -1,4 +1,5 @@
-# Bad grid: one M9 strap of each rail in eight, so the straps stand at the bump pitch
+# Bad grid: one M9 strap of each rail in eight, halfway between the bump columns, so that no bump
+# has a strap of its rail under it
 
 set block [ord::get_db_block]
 foreach name {VDD VSS} {
@@ -12,7 +13,7 @@ foreach name {VDD VSS} {
   }
   set index 0
   foreach entry [lsort -integer -index 0 $boxes] {
-    if {$index % 8 != 0} {
+    if {$index % 8 != 4} {
       odb::dbSBox_destroy [lindex $entry 1]
     }
     incr index

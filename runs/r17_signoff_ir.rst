@@ -5,15 +5,16 @@ The slice's IR check could not run in R14, because the bump feed points lay
 beside the M9 straps. ``scripts/write_bumps.tcl`` now reads the M9 and M8
 straps of the final database and puts each bump's feeds where the M9 straps of
 its rail cross the M8 straps of its rail under the bump's 16 um footprint. The
-VDD bumps stand on a 50 um grid from (20, 24.8) um and the VSS bumps on the
-same grid offset by 25 um in x and y, 98 and 91 bumps. The generator writes
-nothing and fails when a bump finds no strap of its rail, and it does so on
-``tests/cases/bumps_sparse_straps.tcl``, which keeps one M9 strap in eight:
+bumps alternate on one 50 um grid from (20, 24.8) um, 49 of each rail, as the
+specification's section Power grid gives them. The generator writes nothing
+and fails when a bump finds no strap of its rail, and it does so on
+``tests/cases/bumps_sparse_straps.tcl``, which keeps one M9 strap of each rail
+in eight, halfway between the bump columns:
 
 .. code-block:: text
 
-   FAIL  VSS bump at (45.000, 49.800): no M9 strap of VSS under its 16 um footprint
-   91 bumps find no strap of their rail, build/llc_slice/6_bumps_case.toml is not written
+   VSS has 49 bumps and 0 feed points
+   98 bumps find no strap of their rail, /tmp/bumps_case2.toml is not written
 
 Both levels ran ``signoff run --only power,ir`` on the first routed databases
 of R12 and R13.
@@ -59,9 +60,12 @@ Results
    fail drop/VSS: 2.7138 % (at most 2), 17.1 mV at g_bank[7].u_bank (603.072, 273.945)
    note: static, with ideal supplies: VDD at the 820 points of power.sources; VSS at the 338 points of power.sources
 
-The bank passes. The slice misses its 2.0% share on both rails. With the VDD
-and VSS bumps alternating on one 50 um grid, as the specification's section
-Power grid gives them, the slice drops 2.62% on VDD and 3.20% on VSS.
+The lines above come from a first version of the generator that put the VSS
+bumps on a second grid, offset by 25 um in x and y (98 VDD and 91 VSS bumps),
+as the plan first had them before review item S4. On the specification's
+checkerboard of 49 bumps a rail, the slice drops 2.62% on VDD and 3.20% on
+VSS. The bank passes, and the slice misses its 2.0% share on both rails with
+either grid.
 
 Cause
 -----
@@ -97,11 +101,10 @@ on each layer (338 feeds) where each VDD bump covered three (820).
 Fix
 ---
 
-``flow/llc_slice.pdn.tcl`` now centres the M8 and M9 pairs on the bump rows
-and columns, puts an M7 pair every 5.4 um, and crosses each bank's pins with
-five M6 pairs 1.35 um apart around their middle in place of the slice's M6
-straps over the bank. The fix was checked only by grid-only IR runs on the
-floorplan of R13, with every bank at 61.1 mW (its MBIST power and its share of
+A grid that centres the M8 and M9 pairs on the bump rows and columns, puts an
+M7 pair every 5.4 um, and crosses each bank's pins with five M6 pairs 1.35 um
+apart around their middle in place of the slice's M6 straps over the bank was
+tried by grid-only IR runs on the floorplan of R13, on the offset bump grid, with every bank at 61.1 mW (its MBIST power and its share of
 the slice's own logic); on the old grid this method reads about 0.5 mV above
 sign-off.
 
@@ -127,6 +130,8 @@ sign-off.
      - 9.1 (1.44%)
      - 10.2 (1.62%)
 
-The M7 straps now take about 22% of M7, against 11%, and the M6 band frees
-the rest of M6 over the banks. Neither the routing of the new grid nor its DRC
-has been run; the next pass of the slice, on the taller floorplan, builds it.
+Its M7 straps would take about 22% of M7, against 11%, and the M6 band would
+free the rest of M6 over the banks. It is not in the flow: the slice's pass of
+R18 had passed its placement on the present grid when these figures came in.
+Neither the routing of the new grid nor its DRC nor its drop on the
+checkerboard has been run.
