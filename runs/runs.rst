@@ -162,6 +162,26 @@ propagated clocks, and the DRC count is the detailed router's.
      - 1 frozen bank
      - 57% with macros
      - r14_signoff_freeze.rst
+   * - R15
+     - tag_bank, trial build of R14
+     - global route's estimate against the extraction
+     - -100.8 estimated, -121.2 routed
+     - -6,127 estimated
+     -
+     - 0
+     -
+     -
+     - r15_route_correlation.rst
+   * - R16
+     - tag_bank, frozen RTL, 141.75 um outline
+     - synthesis to views, with repair on the routed database
+     - -190.5
+     - -6,696
+     - +25.4 SS, +5.7 FF
+     - 17, then 16
+     - 0
+     - 53.1% with macros
+     - r16_bank_pass.rst
    * - R17
      - both, sign-off IR drop on the MBIST window
      - sign-off power and IR of the first routed databases; grid-only IR of the proposed slice grid
