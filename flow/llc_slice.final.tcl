@@ -4,7 +4,13 @@ source flow/settings.tcl
 source flow/llc_slice.corners.tcl
 
 read_corner_views {SS FF}
-read_db $out/5_3_eco.odb
+
+# Read the repaired database, or another stage's when FINAL_FROM names it
+set final_from 5_3_eco
+if {[info exists ::env(FINAL_FROM)]} {
+  set final_from $::env(FINAL_FROM)
+}
+read_db $out/$final_from.odb
 read_built_constraints
 
 # Fill the gaps in the rows with filler cells of each threshold voltage alone, because decap
