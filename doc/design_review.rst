@@ -345,3 +345,112 @@ section Opcodes and line states, in the RTL and in the models.
        the victim are as before, and a Yosys proof shows the new lookup equal
        to the old. The routed bank's setup at SS went from -460.2 to -121.2 ps.
      - R10, R14
+
+Findings of the routed passes
+=============================
+
+The routed passes of both levels (runs R12 to R19) found faults in the plan's
+outline and floorplan, in the flow and in the constraints. Each is fixed where
+it arose.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - serious
+     - The plan's bank of 160 x 132 um holds the frozen bank's cells, taps and
+       macros (about 11,700 um2 routed) at 57% of its core, above the
+       specification's 53%.
+     - The bank is 160.38 x 141.75 um and the slice 690 x 370.35 um, derived
+       in the specification's Bank area and Slice outline and channels.
+     - ``make targets`` on the final bank; the outline goals of both levels'
+       sign-off; R16
+   * - P2
+     - moderate
+     - The age and history macros abutted, and the detailed router left an M4
+       spacing violation where the age macro's lowest pin meets the history
+       macro (R12).
+     - A 1.08 um gap between them, and a floorplan check that holds every
+       macro pair at least 1 um apart.
+     - CI's floorplan check and its case with the macros abutting; R16's
+       detailed route
+   * - P3
+     - serious
+     - One ``b2_tag`` register fed both tag columns' buffered-row compares; in
+       the routed trial build it stood on the east side, and its path into the
+       west column's reduction missed by 121 ps (R14).
+     - Each column compares against its own copy of the B2 tag, kept apart
+       in synthesis and proven equal to the frozen RTL.
+     - ``make equiv`` and its case with two bits of a copy swapped; the
+       bench; R16
+   * - P4
+     - serious
+     - The link's two register stages stood wherever the placer put them, and
+       the span from the west port to the first stage missed by 133 ps (R14).
+     - The floorplan places the first stage near a third and the second near
+       two thirds of the spine's width.
+     - R18: +109.3, +310.4 and +56.1 ps on the three spans at SS
+   * - P5
+     - moderate
+     - The result output registers stood in the spine, about 150 um of wire
+       over the upper banks from their pins, and ``rsp_addr[33]`` missed by
+       38.7 ps (R14).
+     - Each result register stands in the north strip under its pin. The
+       outputs then pass, but ``rsp_ready``'s select into the 115 registers
+       misses instead (-129.6 ps at SS, R18), and stays open.
+     - R18: outputs +184.3 ps at SS
+   * - P6
+     - moderate
+     - Repair after the slice's clock tree put eight wire buffers on clock
+       trunks (R13).
+     - The clock network is held from repair in the tree, global-route and
+       repair stages. The eight buffers turned out to come from the tree
+       builder's own long-wire repair, which this does not reach, and they
+       remain.
+     - R18: 8 ``wire`` buffers still on clock nets
+   * - P7
+     - serious
+     - The scan stitch drives each bank's scan input from the slice's chain,
+       where the RTL wires the slice's scan input port, so equivalence of the
+       banks' inputs failed in functional mode (R14).
+     - The slice's scan stage gates each bank scan input with ``scan_en``, and
+       sign-off holds the scan inputs at 0.
+     - ``make scan-check`` and its case with an ungated input; sign-off
+       ``equiv`` and ``rtl`` of the slice
+   * - P8
+     - moderate
+     - In ``shift``, ``clk`` and ``pclk`` are related, and hold into the D
+       inputs of chained ``clk`` registers fed from ``pclk`` missed by up to
+       262 ps (R14), on inputs that shift does not use.
+     - Hold exceptions that name the two request synchronizers' first stages
+       and the registers that take the APB's injection settings and the
+       counters' clear, each with its reason.
+     - Sign-off ``exceptions`` and ``slack`` of the slice; ``make scan-check``
+   * - P9
+     - serious
+     - The slice's bump feed points lay 0.8 to 1.1 um beside the M9 straps,
+       so sign-off's IR check could not run (R14).
+     - The feed points are generated from the built grid's straps, and the
+       generator fails on a grid whose straps miss a bump.
+     - The generator's case in ``tests/cases``; sign-off ``ir`` of the slice
+   * - P10
+     - moderate
+     - MBIST was never seen to find a fault, so the bank's mutants of the
+       March sequence survived (25 of 30 caught).
+     - The bench plants stuck-at and coupling faults in macro models and
+       checks that MBIST names exactly their macro and bank.
+     - ``+test=mbist_faults``; ``make mbist-netlist``; mutants 27 of 30
+   * - P11
+     - moderate
+     - Repair at global route read +0.4 ps on the read-back parasitics and
+       the routed bank lost 110 ps (R14).
+     - The estimate's M2 to M5 values are fitted to the extraction, and the
+       last repair runs on the routed and extracted database.
+     - R15, R16: the bank's estimate was still 71 ps pessimistic, and the
+       repair on the routed database took the bank from -409.9 to -190.5 ps
