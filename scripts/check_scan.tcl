@@ -159,12 +159,24 @@ proc data_source {net} {
   return {}
 }
 
+# Name the input of an AND gate that scan_en drives, or return an empty string. Repair may swap
+# the gate's two inputs, so either may carry scan_en.
+proc scan_gate_enable {inst} {
+  if {![is_gate [$inst getMaster]]} {
+    return ""
+  }
+  foreach pin {A B} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [data_source [$iterm getNet]] eq [list port scan_en]} {
+      return $pin
+    }
+  }
+  return ""
+}
+
 # An AND gate that passes a bank's scan input while scan_en is high
 proc is_scan_gate {inst} {
-  if {![is_gate [$inst getMaster]]} {
-    return 0
-  }
-  return [expr {[data_source [[$inst findITerm B] getNet]] eq [list port scan_en]}]
+  return [expr {[scan_gate_enable $inst] ne ""}]
 }
 
 # Scan elements that a net feeds, through buffers, inverters and scan input gates: scan inputs of flops, lockup
@@ -191,7 +203,7 @@ proc scan_loads {net depth inversions} {
       lappend found [list latch $inst $inversions]
     } elseif {[$master isBlock] && [string match scan_in* $pin]} {
       lappend found [list bank $iterm $inversions]
-    } elseif {([is_passing $master] || ($pin eq "A" && [is_scan_gate $inst])) && $depth < 64} {
+    } elseif {([is_passing $master] || ($pin in {A B} && [scan_gate_enable $inst] ni [list "" $pin])) && $depth < 64} {
       set output [[output_of $inst] getNet]
       if {$output ne "NULL"} {
         lappend found {*}[scan_loads $output [expr {$depth + 1}] [expr {$inversions + [is_inverting $master]}]]
