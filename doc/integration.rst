@@ -13,17 +13,13 @@ Floorplan and clocking and Sizes and margins.
 
 Figures in the generated tables come from the databases through
 ``scripts/write_integration_tables.tcl`` (``make doc-tables``), and each table
-names the run that built them. Every other figure from the layout in this
-guide is marked "to be refreshed".
+names the run that built them.
 
 .. note::
 
-   The generated tables come from the first pass of both levels (the bank of
-   run R12 and the slice of run R13, routed on the RTL before freeze). The
-   bank's outline grows from 160.38 x 132.3 um to 160.38 x 141.75 um on the
-   frozen RTL, and the slice's from 690 x 350.1 um to 690 x 370.35 um, so the
-   outlines, bank places, pin spans, straps and blockages below change when
-   the tables are generated again on the final databases.
+   The generated tables come from the final databases of the bank of run R16
+   (160.38 x 141.75 um) and the slice of run R18 (690 x 370.35 um), on the
+   frozen RTL.
 
 Outline and placement
 =====================
@@ -194,8 +190,7 @@ Power
 
 The slice takes VDD and VSS from bumps directly above it, on one 50 um grid
 that starts at (20, 24.8) um from the slice's south-west corner, with VDD and
-VSS alternating in a checkerboard (to be refreshed: with the 370.35 um outline
-the grid keeps 14 columns and 7 rows). The sites are at x = 20 + 50i and
+VSS alternating in a checkerboard of 14 columns and 7 rows. The sites are at x = 20 + 50i and
 y = 24.8 + 50j, VDD where i + j is even. The chip's bump grid must line up
 with it. Each bump feeds its rail's M9 strap over its footprint. M8 and M9
 take the supply across the slice, M6 and M7 straps reach the banks' M5 supply
@@ -262,6 +257,7 @@ What each view rests on:
   timing model. The slice has no abstract or timing model of its own in the
   hand-off yet. Place it from its GDS or from an abstract that you write from
   the final database.
-* The figures of the first pass stand in the runs records: the slice misses
-  setup at SS by 133 ps and hold at FF by 45 ps, and neither level is signed
-  off (``signoff/pending``).
+* Neither level is signed off. The bank misses setup at SS by 190.5 ps, and
+  the slice misses setup at SS by 129.6 ps and hold at FF by 18.9 ps on its
+  final database (runs R16 and R18); every miss stands in
+  ``signoff/pending``.

@@ -12,10 +12,8 @@ names the run that built the databases it was traced on.
 
 .. note::
 
-   The generated tables come from the first pass of both levels (the bank of
-   run R12 and the slice of run R13, routed on the RTL before freeze). They
-   will be generated again on the final databases, where chain lengths, names
-   and places can change. The protocols below do not depend on the layout.
+   The generated tables come from the final databases of the bank of run R16
+   and the slice of run R18, on the frozen RTL.
 
 Scan
 ====
