@@ -1,17 +1,29 @@
 name,figure,value
+llc_slice,bench_lookups_per_kcycle,1000
+llc_slice,bench_mbist_cycles,5226
+llc_slice,bench_mbist_end_ns,10324.1
+llc_slice,bench_mbist_start_ns,5573.7
+llc_slice,bench_same_bank_lookups_per_kcycle,500
+llc_slice,bench_training_latency_cycles,5
+llc_slice,bench_workload_end_ns,3028.8
+llc_slice,bench_workload_start_ns,287.105
 tag_bank,bench_lookups_per_kcycle,1000
 tag_bank,bench_mbist_cycles,5226
+tag_bank,bench_mbist_end_ns,10324.1
+tag_bank,bench_mbist_start_ns,5573.7
 tag_bank,bench_same_bank_lookups_per_kcycle,500
 tag_bank,bench_training_latency_cycles,5
-tag_bank,cell_area_um2,4328.41
-tag_bank,core_area_um2,20590.8
-tag_bank,die_area_um2,21218.3
+tag_bank,bench_workload_end_ns,3028.8
+tag_bank,bench_workload_start_ns,287.105
+tag_bank,cell_area_um2,4338.42
+tag_bank,core_area_um2,22085.9
+tag_bank,die_area_um2,22733.9
 tag_bank,excepted_endpoints,0
 tag_bank,exceptions,8
-tag_bank,hold_slack_ns,-0.003637
+tag_bank,hold_slack_ns,0.005703
 tag_bank,period_ns,0.909
-tag_bank,power_mw,57.2495
-tag_bank,setup_slack_ns,-0.460236
-tag_bank,synth_cells,26977
-tag_bank,timed_endpoints,42688
-tag_bank,wire_length_um,250277
+tag_bank,power_mw,59.6949
+tag_bank,setup_slack_ns,-0.190455
+tag_bank,synth_cells,26906
+tag_bank,timed_endpoints,43224
+tag_bank,wire_length_um,248787
