@@ -192,3 +192,24 @@ propagated clocks, and the DRC count is the detailed router's.
      -
      -
      - r17_signoff_ir.rst
+   * - R18
+     - llc_slice, frozen RTL, 690 x 370.35 um, on R16's views
+     - synthesis to GDS, without the repair stage on the routed database
+     - -129.6
+     - -4,110
+     - +14.6 SS, -18.9 FF
+     - 0
+     - 0
+     - 73% with banks
+     - r18_top_pass.rst
+   * - R19
+     - both, final databases
+     - sign-off (the slice's in three parts), flat timing, scan, MBIST on the
+       netlists, hand-off
+     - -190.5 bank, -89.7 slice (sign-off)
+     - -6,696 bank
+     - -27.3 FF slice (sign-off)
+     - 0
+     - 0
+     - 53.1% bank with macros
+     - r19_signoff_final.rst
