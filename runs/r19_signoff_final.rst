@@ -25,6 +25,16 @@ power, routing, mutants (27 of 30), coverage and the outline goal
 (22,734 um2) pass. The routing row of R12's abutment violation was removed,
 since nothing fails under it. Hold passes at every corner (+5.7 ps at FF).
 
+``signoff run signoff/tag_bank.toml --release`` on the same bank, where
+nothing may stand open, gives the same picture with the record now compared:
+
+.. code-block:: text
+
+   SIGNOFF FAIL tag_bank (not signed off): 27 passed; failed: slack, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release run was not made at the slice, which is not signed off either.
+
 Slice
 -----
 
