@@ -73,6 +73,132 @@ clock_tree_synthesis \
   -repair_clock_nets
 estimate_parasitics -placement
 
+# Clock pin slew at the slow corner, on placement estimates with the clocks propagated
+proc clock_pin_slew {iterm} {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+}
+
+# Tell a register's clock pin from a clock buffer's input
+proc is_clock_cell {inst} {
+  return [regexp {^(BUF|INV|HB|ICG)} [[$inst getMaster] getName]]
+}
+
+# Put a new clock buffer of a master at a point, ahead of the given load pins
+proc insert_clock_buffer {name master x y loads} {
+  set block [ord::get_db_block]
+  set source [[lindex $loads 0] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+}
+
+# Mend the tree's slow nets. The tree builder left registers on nets of clock buffers up to 115 um
+# from their driver, and level drivers whose wires reach 18 leaf buffers 60 to 120 um away, with
+# 190 to 240 ps at the leaves' inputs. Those leaves clocked the egress's port registers 65 ps after
+# the mean, and a register on such a net saw 216 ps of slew against the 60 ps of the clock limit.
+step "Mending slow clock nets"
+read_built_constraints
+estimate_parasitics -placement
+
+# Keep registers under 48 ps and buffer inputs under 70 ps at the slow corner. The estimates read
+# about 15% under the routed slew, and the clock limit is 60 ps at the typical corner, about 8%
+# under the slow corner's.
+set register_limit 48.0
+set buffer_limit 70.0
+
+# Middle of some pins' cells
+proc middle_point {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    set x [expr {$x + $load_x / double([llength $iterms])}]
+    set y [expr {$y + $load_y / double([llength $iterms])}]
+  }
+  return [list $x $y]
+}
+
+# Decide on every net before the first change, because a changed net has no estimate until the
+# next estimate_parasitics
+set isolations {}
+set repeats {}
+set moves {}
+foreach net [clock_network_nets] {
+  set registers {}
+  set buffers {}
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    } elseif {[is_clock_cell [$iterm getInst]]} {
+      lappend buffers $iterm
+    } else {
+      lappend registers $iterm
+    }
+  }
+  if {$driver eq "NULL" || ![string match {BUF*} [[$driver getMaster] getName]]} {
+    continue
+  }
+  set slow {}
+  foreach iterm $registers {
+    if {[clock_pin_slew $iterm] > $register_limit} {
+      lappend slow $iterm
+    }
+  }
+  set worst 0.0
+  foreach iterm $buffers {
+    set worst [expr {max($worst, [clock_pin_slew $iterm])}]
+  }
+
+  # Give the slow registers beside clock buffers a clock buffer of their own, and move the driver
+  # of a leaf whose registers are slow to the middle of its registers
+  if {[llength $buffers] && [llength $slow]} {
+    lappend isolations $slow
+  } elseif {[llength $slow]} {
+    lappend moves [list $driver $registers]
+  }
+
+  # Repeat a net whose buffer loads are slow at the middle of its loads
+  if {[llength $buffers] > 1 && $worst > $buffer_limit} {
+    lappend repeats $net
+  }
+}
+
+# Make the changes
+set index 0
+foreach loads $isolations {
+  insert_clock_buffer clock_isolate_$index BUFx12_ASAP7_75t_L {*}[middle_point $loads] $loads
+  incr index
+}
+set index 0
+foreach net $repeats {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  insert_clock_buffer clock_repeat_$index BUFx24_ASAP7_75t_L {*}[middle_point $loads] $loads
+  incr index
+}
+foreach move $moves {
+  lassign $move driver registers
+  lassign [middle_point $registers] x y
+  $driver setLocation [expr {int($x)}] [expr {int($y)}]
+}
+estimate_parasitics -placement
+puts "Slow clock nets: [llength $repeats] repeated, [llength $isolations] with registers given a buffer, [llength $moves] leaf drivers moved"
+
 # Place clock buffers from a point to another, vertical leg first, no more than 110 um apart, and
 # return the net that the last one drives. With first 0 a buffer also stands at the start.
 proc clock_path {name master input_net from to {first 1}} {

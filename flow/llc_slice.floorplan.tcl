@@ -139,9 +139,13 @@ spread_pins [port_names {link_in_valid link_in_flit*}] west [expr {$spine_bottom
 # Link exit on the east edge, level with the spine
 spread_pins [port_names {link_out_valid link_out_flit*}] east [expr {$spine_bottom - 2}] [expr {$spine_top + 18}]
 
-# Data-array port on the north edge, above the egress at the centre
+# Data-array port on the north edge, above the egress at the centre. Put rsp_ready in the middle
+# of the results, because it selects the load of every result register under those pins, and at
+# one end of the 240 um it missed by 90 ps.
 set centre [expr {$die_width / 2}]
-spread_pins [port_names {rsp_valid rsp_ready rsp_hit rsp_way* rsp_state* rsp_victim_valid rsp_victim_way* rsp_victim_state* rsp_victim_tag* rsp_error* rsp_opcode* rsp_addr*}] north [expr {$centre - 120}] [expr {$centre + 120}]
+set result_pins [port_names {rsp_valid rsp_hit rsp_way* rsp_state* rsp_victim_valid rsp_victim_way* rsp_victim_state* rsp_victim_tag* rsp_error* rsp_opcode* rsp_addr*}]
+set port_order [linsert $result_pins [expr {[llength $result_pins] / 2}] rsp_ready]
+spread_pins $port_order north [expr {$centre - 120}] [expr {$centre + 120}]
 
 # Clock in the middle of the south edge, scan to its west, reset, JTAG and APB to its east
 spread_pins clk south $centre $centre
@@ -277,7 +281,7 @@ proc port_register {port} {
 set north_rows [rows_between [expr {$die_height - $north_strip + $halo}] [expr {$die_height - $margin}]]
 set north_rows [lrange $north_rows end-1 end]
 set placed 0
-foreach name [port_names {rsp_valid rsp_hit rsp_way* rsp_state* rsp_victim_valid rsp_victim_way* rsp_victim_state* rsp_victim_tag* rsp_error* rsp_opcode* rsp_addr*}] {
+foreach name $result_pins {
   set inst [port_register $name]
   if {$inst eq ""} {
     error "no register drives the output $name"
