@@ -161,14 +161,25 @@ $(BANK)/6_2_route.odb: $(BANK)/detail_route.stamp
 	@grep -E "Number of violations" $(BANK)/6_2_route.log | tail -1
 
 # Repair setup, hold, slew and capacitance on the routed and extracted database, then route the
-# changed nets again
+# changed nets again. Each round reads the one before it, and the last writes the stage's database.
+BANK_ECO_ROUNDS ?= 2
+TOP_ECO_ROUNDS ?= 1
+
+define eco_rounds
+	from=$(3); for round in $$(seq 1 $(5)); do \
+	  to=$(4)_round$$round; [ $$round = $(5) ] && to=$(4); \
+	  for step in extract_before repair extract_after; do \
+	    $(1) ECO_FROM=$$from ECO_TO=$$to ECO_STEP=$$step $(OPENROAD) flow/eco.tcl 2>&1 | tee $(2)/$${to}_$$step.log || exit 1; \
+	  done; \
+	  from=$$to; \
+	done
+endef
+
 $(BANK)/eco.stamp: $(BANK)/6_2_route.odb FORCE
 	$(call refresh,$< $(BANK_STAGE) flow/eco.tcl $(BANK_SDC))
 
 $(BANK)/6_3_eco.odb: $(BANK)/eco.stamp
-	for step in extract_before repair extract_after; do \
-	  $(BANK_RUN) ECO_STEP=$$step $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BANK)/6_3_eco_$$step.log || exit 1; \
-	done
+	$(call eco_rounds,$(BANK_RUN),$(BANK),6_2_route,6_3_eco,$(BANK_ECO_ROUNDS))
 
 $(BANK)/final.stamp: $(BANK)/6_3_eco.odb FORCE
 	$(call refresh,$< $(BANK_STAGE) flow/tag_bank.final.tcl $(BANK_SDC))
@@ -307,9 +318,7 @@ $(TOP)/eco.stamp: $(TOP)/5_2_route.odb FORCE
 	$(call refresh,$< $(BANK_VIEWS) $(TOP_STAGE) flow/eco.tcl $(TOP_SDC))
 
 $(TOP)/5_3_eco.odb: $(TOP)/eco.stamp
-	for step in extract_before repair extract_after; do \
-	  $(TOP_RUN) ECO_STEP=$$step $(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/5_3_eco_$$step.log || exit 1; \
-	done
+	$(call eco_rounds,$(TOP_RUN),$(TOP),5_2_route,5_3_eco,$(TOP_ECO_ROUNDS))
 
 $(TOP)/final.stamp: $(TOP)/5_3_eco.odb FORCE
 	$(call refresh,$< $(BANK_VIEWS) $(TOP_STAGE) flow/llc_slice.final.tcl $(TOP_SDC))

@@ -3,14 +3,14 @@
 source flow/settings.tcl
 source flow/$level.corners.tcl
 
-set route_db [dict get {tag_bank 6_2_route llc_slice 5_2_route} $level]
-set eco_db [dict get {tag_bank 6_3_eco llc_slice 5_3_eco} $level]
 set top_layer [dict get {tag_bank M5 llc_slice M7} $level]
 
 # Run one of three steps, each in a session of its own: extract the routed database, repair it,
 # or extract the repaired database. After an extraction in the same session, the detailed router
 # found several hundred thousand violations on wires that it had drawn clean.
 set eco_step $::env(ECO_STEP)
+set route_db $::env(ECO_FROM)
+set eco_db $::env(ECO_TO)
 read_corner_views {SS FF}
 if {$eco_step eq "extract_after"} {
   read_db $out/$eco_db.odb
@@ -38,10 +38,16 @@ if {$eco_step ne "repair"} {
   exit
 }
 
-# Read the routed database's parasitics at both corners
+# Estimate every net on placement first, then read the routed database's parasitics at both
+# corners over the estimates, so that a net that repair changes gets a new estimate. That estimate
+# runs straight between the pins, and a routed net that detours round a macro reads faster than
+# it is: repair read 0 ps on a bank that then routed at -190 ps.
+set_parasitics
+estimate_parasitics -placement
 foreach corner {SS FF} {
   read_spef -corner $corner $out/${eco_db}_before.spef
 }
+report_stage ${eco_db}_read
 
 # Remember each cell's master and place, and each net's pins
 set block [ord::get_db_block]
@@ -77,7 +83,6 @@ foreach net [$block getNets] {
 # Repair slew and capacitance, then setup at SS, then hold at FF without breaking setup. The
 # resizer keeps the extracted parasitics of the nets that it leaves alone and needs the wire
 # estimates only to size new repeaters.
-set_parasitics
 global_route -start_incremental
 set clock_nets [clock_network_nets]
 foreach net $clock_nets {
@@ -92,6 +97,7 @@ repair_timing -hold -hold_margin 8 -max_buffer_percent 5
 foreach net $clock_nets {
   $net setDoNotTouch 0
 }
+report_stage ${eco_db}_repaired
 
 # Legalize the new and resized cells alone, holding every other cell where it is
 set held {}
