@@ -454,3 +454,47 @@ it arose.
        last repair runs on the routed and extracted database.
      - R15, R16: the bank's estimate was still 71 ps pessimistic, and the
        repair on the routed database took the bank from -409.9 to -190.5 ps
+   * - P12
+     - moderate
+     - The tree builder left registers on nets of clock buffers up to 115 um
+       from their driver, with 216 ps of clock slew at TT against 60, and
+       level drivers whose wires reach 18 leaf buffers 60 to 120 um away,
+       which clocked the egress's port registers 69 ps after their mean
+       against 45 (R19).
+     - The tree stage mends slow clock nets after the tree builder, as the
+       specification's Slice floorplan describes. The tree builder's eight
+       long-wire buffers are BUFx10 to BUFx24 repeaters on trunks of 100 to
+       190 um, and stay.
+     - R22: sign-off ``clocks`` of the slice
+   * - P13
+     - serious
+     - The result registers' load multiplexers stood in the spine beside the
+       FIFO, so ``rsp_ready``'s select crossed the upper banks to them and
+       their outputs crossed again to the registers (R18, R22's first
+       placement).
+     - The floorplan places each result register's D-input cell in the row
+       below it, and ``rsp_ready``'s pin stands in the middle of the result
+       pins.
+     - R22
+   * - P14
+     - serious
+     - The flow chooses the register that port delays count from while it
+       reads the constraints, before any wire is estimated. At the slice that
+       register's clock came 94 to 114 ps after the mean on estimated wires,
+       so the flow read port paths about 100 ps worse than sign-off (-129.6 ps
+       against -89.7 on ``rsp_ready`` in R18, R19).
+     - The repair stage on the routed database reads the constraints again
+       on the extracted parasitics. The stages before it still choose without
+       wires.
+     - R22
+   * - P15
+     - serious
+     - Repair on the routed database reads 0 ps in every round, and the
+       routed bank then reads -190.5 and -168.4 ps: its estimate of a changed
+       net runs straight between the pins, while the bank's cross-column nets
+       run round the macros. The MBIST checkerboard register alone feeds the
+       write data of all seven macros.
+     - None in this release. Each macro's collar needs its own copy of the
+       pattern registers, and the age reduction needs its cells kept on one
+       side of the macros.
+     - R20

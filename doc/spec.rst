@@ -848,7 +848,8 @@ south edges.
      - 297
      - M6
    * - north
-     - data-array block (``rsp_*``), within 120 um of the centre
+     - data-array block (``rsp_*``), within 120 um of the centre, with
+       ``rsp_ready`` in the middle of the results
      - 115
      - M7
    * - south
@@ -873,6 +874,17 @@ at the middle of its spine edge (x = 86.5, 258.8, 431.2 and 603.6), about
 arrival at the banks' registers (the bank pin plus the insertion delay in the
 bank's timing model), not to the bank pins, so that short top-to-bank paths
 need little hold repair. ``pclk`` and ``tck`` stay in the south strip.
+
+``rsp_ready`` selects the load of every result register, so its pin stands in
+the middle of the result pins, at most 120 um from any of them.
+
+After the tree builder, the clock tree stage mends its slow nets on placement
+estimates at SS. A register whose clock pin sees more than 48 ps on a net that
+also drives clock buffers gets a clock buffer of its own, a net whose buffer
+loads see more than 70 ps gets a repeater at the middle of its loads, and a
+leaf driver whose registers see more than 48 ps moves to the middle of its
+registers. The clock limit is 60 ps at TT, and the estimates read about 15%
+under the routed slew.
 
 The bank's abstract (its LEF, and Liberty models at SS, TT and FF, each corner
 written in a session of its own from ``constraints/tag_bank.abstract.sdc``,

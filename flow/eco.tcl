@@ -33,6 +33,7 @@ if {$eco_step ne "repair"} {
   foreach corner {SS FF} {
     read_spef -corner $corner $out/$name.spef
   }
+  read_built_constraints
   report_stage $name
   report_check_types -max_slew -max_capacitance -violators > $out/${name}_electrical.rpt
   exit
@@ -47,6 +48,11 @@ estimate_parasitics -placement
 foreach corner {SS FF} {
   read_spef -corner $corner $out/${eco_db}_before.spef
 }
+
+# Read the constraints again on the extracted parasitics. The ports' delays count from the register
+# whose clock arrives nearest the mean, and chosen without wires that register came about 100 ps
+# after the mean at the slice.
+read_built_constraints
 report_stage ${eco_db}_read
 
 # Remember each cell's master and place, and each net's pins
@@ -151,6 +157,56 @@ foreach net [$block getNets] {
 }
 set removed [expr {[dict size $before_cells] - ([llength [$block getInsts]] - $added)}]
 puts "ECO: $added cells added, $changed resized or moved, $removed removed, [dict size $touched] nets to route again"
+
+# Add the data nets of the cells that abut a new or changed cell in its row. On the slice the
+# detailed router stopped with DRT-1231 (a pin without access point) on an untouched register
+# beside a new hold buffer.
+set bucket [expr {5 * [$block getDbUnitsPerMicron]}]
+set rows [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows "[$box yMin] [expr {[$box xMin] / $bucket}]" $inst
+}
+set clock_names [dict create]
+foreach net [clock_network_nets] {
+  dict set clock_names [$net getName] 1
+}
+proc add_data_nets {inst} {
+  global touched clock_names
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $clock_names [$net getName]]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_cells $name]} {
+    lassign [dict get $before_cells $name] master location orient
+    if {[list [footprint $master] $location $orient] eq [list [footprint [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]]} {
+      continue
+    }
+  }
+  set box [$inst getBBox]
+  set first [expr {[$box xMin] / $bucket - 1}]
+  set last [expr {[$box xMax] / $bucket + 1}]
+  for {set column $first} {$column <= $last} {incr column} {
+    set key "[$box yMin] $column"
+    if {![dict exists $rows $key]} {
+      continue
+    }
+    foreach other [dict get $rows $key] {
+      set other_box [$other getBBox]
+      if {$other ne $inst && [$other_box xMin] <= [$box xMax] && [$other_box xMax] >= [$box xMin]} {
+        add_data_nets $other
+        incr neighbours
+      }
+    }
+  }
+}
+puts "ECO: [dict size $touched] nets to route again with those of $neighbours abutting cells"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -164,7 +220,41 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 if {[dict size $touched]} {
   step "Routing the changes"
   global_route -end_incremental -allow_congestion -congestion_report_file $out/${eco_db}_congestion.rpt
-  detailed_route -output_drc $out/${eco_db}_drc.rpt -verbose 1
+
+  # Route in detail, with the router's messages also in a log of their own. If a pin is left
+  # without an access point, take the wires off its cell's nets as well and route again, up to
+  # three times.
+  set attempt 1
+  while {1} {
+    set router_log $out/${eco_db}_detail_route_$attempt.log
+    utl::teeFileBegin $router_log
+    set failed [catch {detailed_route -output_drc $out/${eco_db}_drc.rpt -verbose 1} message]
+    utl::teeFileEnd
+    set file [open $router_log]
+    set text [read $file]
+    close $file
+    if {!$failed} {
+      break
+    }
+    if {$attempt == 3 || ![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $text -> cell]} {
+      error "detailed route failed: $message"
+    }
+    set inst [$block findInst $cell]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $cell]]
+    }
+    if {$inst eq "NULL"} {
+      error "detailed route failed on $cell, which the database does not hold"
+    }
+    puts "ECO: routing the nets of $cell again"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    incr attempt
+  }
 }
 check_antennas -report_file $out/${eco_db}_antennas.rpt
 write_db $out/$eco_db.odb

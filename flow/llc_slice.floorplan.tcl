@@ -278,9 +278,35 @@ proc port_register {port} {
   }
   return ""
 }
-set north_rows [rows_between [expr {$die_height - $north_strip + $halo}] [expr {$die_height - $margin}]]
-set north_rows [lrange $north_rows end-1 end]
+# The cell that drives a register's D input, if it drives no other cell. Before the scan stitch
+# the register's scan input shares the net.
+proc data_cell {register} {
+  set net [[$register findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $register} {
+      continue
+    }
+    if {![$iterm isOutputSignal] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set driver $inst
+  }
+  return $driver
+}
+
+# Place each result register's D-input cell, its load multiplexer, in the row below it. Left to
+# the placer, the multiplexers stood in the spine by the FIFO, and rsp_ready's select crossed the
+# upper banks three times on its way to them and on to the registers.
+set strip_rows [rows_between [expr {$die_height - $north_strip + $halo}] [expr {$die_height - $margin}]]
+set north_rows [lrange $strip_rows end-1 end]
+set data_rows [lrange $strip_rows end-3 end-2]
 set placed 0
+set data_cells 0
 foreach name $result_pins {
   set inst [port_register $name]
   if {$inst eq ""} {
@@ -290,9 +316,14 @@ foreach name $result_pins {
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set row [lindex $north_rows [expr {$placed % 2}] 1]
   place_register $inst $row [expr {$pin_x - [[$inst getMaster] getWidth] / 2}]
+  set data [data_cell $inst]
+  if {$data ne ""} {
+    place_register $data [lindex $data_rows [expr {$placed % 2}] 1] [expr {$pin_x - [[$data getMaster] getWidth] / 2}]
+    incr data_cells
+  }
   incr placed
 }
-puts "Placed $placed result registers under their pins"
+puts "Placed $placed result registers under their pins and $data_cells of their D-input cells below them"
 
 # Save the floorplan
 report_design_area

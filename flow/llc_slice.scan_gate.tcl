@@ -48,6 +48,17 @@ puts "Gated $gates bank scan inputs"
 
 # Legalise the gates
 step "Placing $gates scan input gates"
+
+# Release the result registers' D-input cells that the floorplan placed, so that the tree and
+# routing stages may size them
+set released 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+puts "Released $released hand-placed cells"
 detailed_placement
 check_placement -verbose
 
