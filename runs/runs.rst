@@ -213,3 +213,13 @@ propagated clocks, and the DRC count is the detailed router's.
      - 0
      - 53.1% bank with macros
      - r19_signoff_final.rst
+   * - R21
+     - llc_slice, denser power grid, on R16's views
+     - floorplan to the first global route, and grid-only IR
+     - -81.4 after the tree
+     - -2,069 after the tree
+     - +24.4 SS, +8.5 FF after the tree
+     - 0
+     -
+     - 73% with banks
+     - r21_slice_grid.rst
