@@ -94,8 +94,13 @@ set clock_nets [clock_network_nets]
 foreach net $clock_nets {
   $net setDoNotTouch 1
 }
-step "Repairing slew and capacitance"
-repair_design -slew_margin 10 -cap_margin 10
+# Repair slew and capacitance at the bank only. At the slice, slew repair put 526 repeaters on
+# 384 nets, and the detailed router still had 11,800 violations after its second pass, where a
+# whole route of the slice has 4,900 after its first.
+if {$level eq "tag_bank"} {
+  step "Repairing slew and capacitance"
+  repair_design -slew_margin 10 -cap_margin 10
+}
 step "Repairing setup"
 repair_timing -setup -repair_tns 100 -skip_buffer_removal -max_passes 200
 step "Repairing hold"

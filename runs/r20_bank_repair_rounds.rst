@@ -1,5 +1,5 @@
-R20 Bank repair rounds on the routed database
-=============================================
+Bank repair rounds on the routed database
+=========================================
 
 This run repeats the bank's repair stage on the routed database of R16 with two
 changes, and gives the slice of R22 its bank views. It was made with

@@ -11,8 +11,8 @@ and the current grid was built on the same floorplan beside it.
 Grid
 ----
 
-``flow/llc_slice.pdn.tcl`` now centres the M8 and M9 pairs on the bump rows
-and columns, puts an M7 pair every 5.4 um, and crosses each bank's M5 supply
+The trial's copy of ``flow/llc_slice.pdn.tcl`` centres the M8 and M9 pairs on
+the bump rows and columns, puts an M7 pair every 5.4 um, and crosses each bank's M5 supply
 pins with five M6 pairs 1.35 um apart around their middle. The bank grid's M6
 straps take the place of the slice's M6 straps over the bank, which remain
 over the slice's own rows. pdngen puts the middle pair's centre at
@@ -181,6 +181,10 @@ stopped, since the machine's memory was shared with two routing runs.
 
 Not run
 -------
+
+* The grid is not in the flow of this repository. The slice of R22 was built
+  on the current grid, because its build had started when these figures came
+  in.
 
 * Detailed routing, the repair stages, the final database, GDS and every
   sign-off check of the new grid, so its drop at sign-off and its DRC over
