@@ -83,7 +83,8 @@ The MBIST checkerboard's write data, -168.4 ps into the history macro's
 ``wd_in[27]``: ``test_checker_reg`` at (77, 28) um feeds a buffer at (34, 111),
 then ``place3588`` (BUFx5) at (88, 105), whose net reaches the write-data
 multiplexers beside the age and history macros at (129, 68) with 182 ps of
-wire and 561 ps of slew. Its loads are the 47 pins over the slew limit.
+wire and 561 ps of slew. Its loads are the worst 14 of the 47 pins over the
+slew limit, which lie on 20 nets.
 ``repair_design`` counted 23 slow nets in the second round and inserted three
 buffers, because its own estimate of the net finds no slow pin.
 
@@ -97,4 +98,27 @@ needs its cells kept on one side of the macros. Neither was made in this run.
 Hold at FF passes with 7.9 ps to spare, and no failing path starts or ends at
 tag macro 3.
 
-Not checked here: the bank's sign-off on this database is in R22.
+Sign-off
+--------
+
+``signoff run signoff/tag_bank.toml -j 3 --record`` on this database:
+
+.. code-block:: text
+
+   OPEN  electrical   12 of 25 items passed, 760 s
+   OPEN  slack        69 of 72 items passed, 761 s
+   PASS  drc          3 of 3 items passed, 2237 s
+   PASS  mutants      2 of 2 items passed, 2481 s
+   SIGNOFF OPEN tag_bank (not signed off): 26 passed; open: slack, electrical
+
+Setup at SS misses by 168.4 ps on 61 endpoints (5.0 ns in all) in func,
+capture and mbist; TT and FF pass, and hold passes at every corner (+7.0 ps
+at FF). The slew limit fails on 47 pins at SS, 43 at TT and 42 at FF, the
+worst on the checkerboard's net. The capacitance miss of R16 is gone. The electrical
+check also finds ``scan_out[1]`` driven by its chain's end lockup latch with
+no buffer before the port, where the other three chains have one; R19's run
+found the same and its pending row left it out. The scan stitch connects each
+chain's end latch straight to its ``scan_out`` port, after it removes the tie
+and buffers that held the port low; later repair happened to buffer three of
+the four. The stitch should put a buffer there itself, which needs the bank's
+next build.

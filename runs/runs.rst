@@ -213,6 +213,16 @@ propagated clocks, and the DRC count is the detailed router's.
      - 0
      - 53.1% bank with macros
      - r19_signoff_final.rst
+   * - R20
+     - tag_bank, frozen RTL, two repair rounds on R16's detailed route
+     - repair on the routed database, views, sign-off
+     - -168.4
+     - -5,022
+     - +25.4 SS, +7.9 FF
+     -
+     - 0
+     - 53.1% with macros
+     - r20_bank_repair_rounds.rst
    * - R21
      - llc_slice, denser power grid, on R16's views
      - floorplan to the first global route, and grid-only IR
