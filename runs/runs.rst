@@ -233,3 +233,14 @@ propagated clocks, and the DRC count is the detailed router's.
      -
      - 73% with banks
      - r21_slice_grid.rst
+   * - R22
+     - llc_slice, mended tree and result path, on R20's views
+     - floorplan to GDS with repair on the routed database, own checks,
+       sign-off (ended with its machine after 21 groups)
+     - -86.3
+     - -141
+     - +7.8 SS, +3.3 FF
+     - 0
+     - 0
+     - 73% with banks
+     - r22_slice_rebuild.rst
