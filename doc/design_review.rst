@@ -197,8 +197,9 @@ Review of the plan
        fed over a 16 um footprint: 1.40% and 1.53% (run R06); sign-off IR on
        the MBIST window (run R17): ``tag_bank`` 0.22% and 0.17%,
        ``llc_slice`` 2.62% and 3.20% on the checkerboard of bumps, over its
-       share; a denser grid, estimated at 1.44% and 1.62% on the offset bump
-       grid, is not yet built
+       share; the denser grid of the specification's section Power grid
+       drops 1.81% and 1.90% grid-only (run R21) and 1.01% on both rails at
+       the floorplan stage (run R23)
    * - R16
      - moderate
      - ``tdo`` changes on the falling edge of ``tck``; against a 10 ns output

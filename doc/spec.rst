@@ -901,14 +901,15 @@ rails and M5 straps over its own rows. Across the whole slice, banks included,
 it carries M6 and M7 straps, which reach the banks' M5 pins and the top's own
 M5 straps, and M8 and M9 straps that take the supply from the bumps.
 
-The M6 straps are 0.288 um wide at a 5.4 um pitch, and a VDD and VSS pair
-crosses every bank's M5 supply pins at their middle. The grid analysis feeds
-each block pin at its middle, and a pin 0.12 um wide drops several millivolts
-over the few micrometres to an M6 strap placed elsewhere. The spine's height
-is chosen so that this holds in both bank rows (see Slice outline and
-channels). The M7 straps are 0.544 um wide at a 10.8 um pitch, and the M6 to
-M7 vias use a cut pitch of 0.34 by 0.08 um, as the kit's rules require above
-M6.
+The M6 straps are 0.288 um wide. Over the slice's own rows they stand in
+VDD and VSS pairs at a 5.4 um pitch. Over each bank, five pairs 1.35 um apart
+cross the bank's M5 supply pins around their middle and take the place of the
+slice's M6 straps there. The grid analysis feeds each block pin at its
+middle, and a pin 0.12 um wide drops several millivolts over the few
+micrometres to an M6 strap placed elsewhere. The M7 straps are 0.544 um wide,
+in pairs at a 5.4 um pitch, since the drop from the M8 straps down to the
+banks' pins dominates the slice's share. The M6 to M7 vias use a cut pitch of
+0.34 by 0.08 um, as the kit's rules require above M6, over the banks too.
 
 The bumps stand on one 50 um grid that starts at (20, 24.8) um, with VDD and
 VSS alternating in a checkerboard. The sites are at x = 20 + 50i (i = 0 to 13)
@@ -1067,8 +1068,8 @@ Slice outline and channels
 * Aspect ratio 690 / 370.35 = 1.86.
 
 The spine is 41.85 um rather than 40, so that the middles of the two bank rows
-lie 183.6 um apart, exactly 34 pitches of the M6 straps, and an M6 pair crosses
-every bank's supply pins at their middle (see Power grid). The floorplan
+lie 183.6 um apart, exactly 34 pitches of the M6 straps over the slice's rows
+(see Power grid). The floorplan
 derives the spine from the bank's height in this way.
 
 The banks fix the width, and a 2:1 outline then leaves about 85 um of height
