@@ -1,0 +1,85 @@
+Both levels rebuilt from the committed flow, with the denser slice grid
+=====================================================================
+
+The build folders of R20 and R22 were lost with the machine that held them.
+This run rebuilds both levels from an empty build folder with ``make`` on
+commit 3c50cb8, the bank with ``make bank-views`` at ten threads and the slice
+with ``make top-gds signoff/llc_slice.bumps.toml`` at ten threads with
+``SETUP_FLOOR`` lowered. It shows what the committed flow reproduces, and
+puts the slice's denser grid of R21 into the flow.
+
+Bank
+----
+
+Synthesis gave 26,913 cells (3,626 um2), as in R16, and the stages up to the
+detailed route repeated R16's figures exactly:
+
+.. code-block:: text
+
+   6_1_global_route_unrepaired SS   -566.5  -100975.8   27.8     0.0
+   6_1_global_route            SS   -480.8   -46458.3   23.4     0.0
+   6_1_global_route            FF    -50.7     -574.0  -17.2  -905.9
+
+The detailed route took 56 minutes at ten threads (peak 20.9 GB) and ended
+with no violation. The repair stage on the routed database has changed since
+R20: it reads the constraints again on the extracted parasitics, and routes
+again the nets of every cell that abuts a changed one. Its two rounds:
+
+.. code-block:: text
+
+   6_3_eco_round1_read     SS   -409.9   -31139.5   25.5     0.0
+   6_3_eco_round1_read     FF    -13.9      -13.9   -8.5   -29.7
+   ECO: 129 cells added, 13 resized or moved, 0 removed, 304 nets to route again
+   ECO: 551 nets to route again with those of 96 abutting cells
+   6_3_eco_round1          SS   -188.9    -6871.4   25.4     0.0
+   6_3_eco_round1          FF     79.8        0.0    6.0     0.0
+   ECO: 10 cells added, 2 resized or moved, 0 removed, 35 nets to route again
+   ECO: 61 nets to route again with those of 11 abutting cells
+   6_3_eco                 SS   -170.2    -4911.6   25.4     0.0
+   6_3_eco                 FF     80.2        0.0    7.9     0.0
+
+Each round's detailed route took about 24 minutes (peak 16.8 GB), against 13
+in R20, because it routes the abutting cells' nets as well, and each ended
+with no violation. 47 pins exceed the slew limit at SS (worst 561 ps at
+``_31456_/B``), as in R20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank, extracted
+     - R20
+     - This run
+   * - Setup at SS after the first round (ps)
+     - -190.5
+     - -188.9
+   * - Setup at SS, final (ps)
+     - -168.4
+     - -170.2
+   * - Setup TNS, final (ns)
+     - -5.0
+     - -4.9
+   * - Hold at FF, final (ps)
+     - +7.9
+     - +7.9
+   * - Pins over the slew limit at SS
+     - 47
+     - 47
+
+The committed flow reproduces the bank within 2 ps. The difference comes from
+the repair stage's changes, not from the stages before it.
+
+``signoff run signoff/tag_bank.toml -j 4 --record`` on the final bank took
+41 minutes beside the slice's build:
+
+.. code-block:: text
+
+   OPEN  electrical   12 of 25 items passed, 1397 s
+   OPEN  slack        69 of 72 items passed, 1398 s
+   PASS  drc          3 of 3 items passed, 2175 s
+   PASS  mutants      2 of 2 items passed, 2429 s
+   SIGNOFF OPEN tag_bank (not signed off): 26 passed; open: slack, electrical
+
+Setup misses by 170.2 ps on 63 endpoints, from ``b2_syndrome[39]_reg`` to
+``b3_oldest[10]_reg`` in the functional, capture and MBIST modes, and the
+electrical check finds the same 47 slew pins and ``scan_out[1]`` without a
+port buffer. ``runs/signoff.csv`` holds its figures.
