@@ -83,3 +83,23 @@ Setup misses by 170.2 ps on 63 endpoints, from ``b2_syndrome[39]_reg`` to
 ``b3_oldest[10]_reg`` in the functional, capture and MBIST modes, and the
 electrical check finds the same 47 slew pins and ``scan_out[1]`` without a
 port buffer. ``runs/signoff.csv`` holds its figures.
+
+Slice grid
+----------
+
+The slice's grid stage now builds the grid of R21: M7 pairs every 5.4 um, five
+M6 pairs 1.35 um apart across each bank's M5 supply pins around their middle,
+in a macro grid of its own that takes the place of the slice's M6 straps over
+the bank, and the M8 and M9 pairs centred on the bump rows and columns. The
+stage gave the layer areas of R21's trial exactly (M6 9,818 um2, M7
+50,659 um2, M8 152,388 um2), with the middle pair's centre at y = 105.73 um in
+the south-west bank. ``make top-ir``, with each bank at the specification's
+macro figures and its placed logic:
+
+.. code-block:: text
+
+   Net    Worst_mV Average_mV     Drop    Share
+   VDD        6.36       0.94    1.01%     2.0% within
+   VSS        6.39       0.84    1.01%     2.0% within
+
+The previous grid read 1.38% and 1.49% at the same stage (R21).
