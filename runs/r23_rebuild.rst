@@ -103,3 +103,39 @@ macro figures and its placed logic:
    VSS        6.39       0.84    1.01%     2.0% within
 
 The previous grid read 1.38% and 1.49% at the same stage (R21).
+
+Slice
+-----
+
+The slice was built on the bank views of this run. Its tree stage mended more
+slow clock nets than in R22, and the global route met the grid's M6 and M7
+tracks of R21 with no overflow:
+
+.. code-block:: text
+
+   Slow clock nets: 12 repeated, 5 with registers given a buffer, 0 leaf drivers moved
+   4_3_cts          SS    -89.0    -973.5   30.1     0.0
+   4_3_cts          FF     96.0       0.0    9.2     0.0
+   5_1_global_route SS   -114.7   -4768.2   26.2     0.0
+   5_1_global_route FF     59.3       0.0    5.5     0.0
+   M6             3031658        161426            5.32%             0 /  0 /  0
+   M7             4193364         29053            0.69%             0 /  0 /  0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice, stage
+     - R22 setup at SS (ps)
+     - This run (ps)
+   * - clock tree
+     - -77.8 (TNS -0.9 ns)
+     - -89.0 (TNS -1.0 ns)
+   * - global route, repaired
+     - -117.0 (TNS -2.8 ns)
+     - -114.7 (TNS -4.8 ns)
+   * - hold at FF after global route
+     - -0.6
+     - +5.5
+
+The detailed route's first pass took 30 minutes at ten threads and left 4,797
+violations, against 4,899 in R22.
