@@ -139,3 +139,58 @@ tracks of R21 with no overflow:
 
 The detailed route's first pass took 30 minutes at ten threads and left 4,797
 violations, against 4,899 in R22.
+
+The detailed route took 87 minutes at ten threads (peak 17.8 GB) and ended
+with no violation, against 52 minutes in R22. Its passes went from 4,797
+violations to 673, 252, 8, 2, 2 and 0; the second pass alone took 41 minutes.
+Whether the denser grid's M6 to M7 via arrays over the banks slow it was not
+analysed.
+
+The repair stage read the routed slice on its extracted parasitics, repaired
+it, and started the incremental detailed route of the changed nets:
+
+.. code-block:: text
+
+   5_3_eco_read     SS   -108.3   -2223.7    -1.2    -1.2
+   5_3_eco_read     FF     83.9       0.0   -15.6   -54.2
+   5_3_eco_repaired SS    -51.9    -283.6    12.4     0.0
+   5_3_eco_repaired FF    109.7       0.0     8.0     0.0
+   ECO: 28 cells added, 14 resized or moved, 0 removed, 119 nets to route again
+   ECO: 145 nets to route again with those of 13 abutting cells
+
+Setup repair resized 65 cells and swapped pins on 19, and hold repair at FF
+inserted 3 buffers. Before repair, 284 pins exceeded the slew limit at SS
+(worst 451 ps at ``_16487_/B``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice, routed and extracted
+     - R22
+     - This run
+   * - Setup at SS before repair (ps)
+     - -86.6 (TNS -1.08 ns)
+     - -108.3 (TNS -2.22 ns)
+   * - Hold at FF before repair (ps)
+     - -6.7
+     - -15.6
+   * - Setup at SS, repair's own estimate (ps)
+     - -86.6 (TNS -0.14 ns)
+     - -51.9 (TNS -0.28 ns)
+   * - Hold at FF, repair's own estimate (ps)
+     - +8.7
+     - +8.0
+
+What failed or went unchecked
+-----------------------------
+
+The slice's repair stage was still routing its changed nets when the run
+ended, so this run has no final slice: no extracted figure after repair, no
+GDS, no hand-off views, and no sign-off of the slice on the denser grid. For
+the same reason the project's own checks on the final databases (flat timing,
+scan check and shift, targets, hand-off, MBIST on the netlists) did not run on
+this run's databases; their latest figures are those of R20 and R22. The
+generated tables in ``doc/generated`` and ``signoff/llc_slice.bumps.toml``
+still describe R22's slice on the previous grid, and ``make top-final`` and
+``make doc-tables`` write them again. The slice's routed setup before repair
+came out 21.7 ps worse than in R22, and its worst paths were not read.

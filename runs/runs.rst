@@ -244,3 +244,15 @@ propagated clocks, and the DRC count is the detailed router's.
      - 0
      - 73% with banks
      - r22_slice_rebuild.rst
+   * - R23
+     - both levels from an empty build folder on the committed flow, the
+       slice on the denser grid
+     - bank to views and sign-off; slice to its repair stage's incremental
+       route
+     - -170.2 bank; -108.3 slice routed, before repair
+     - -4,912 bank; -2,224 slice
+     - +7.9 FF bank; -15.6 FF slice before repair
+     - 0
+     - 0
+     - 53.1% bank with macros
+     - r23_rebuild.rst
