@@ -158,8 +158,24 @@ it, and started the incremental detailed route of the changed nets:
    ECO: 28 cells added, 14 resized or moved, 0 removed, 119 nets to route again
    ECO: 145 nets to route again with those of 13 abutting cells
 
-Setup repair resized 65 cells and swapped pins on 19, and hold repair at FF
-inserted 3 buffers. Before repair, 284 pins exceeded the slew limit at SS
+The worst routed path runs from the egress FIFO's read pointer into
+``rsp_addr[4]_reg``, where the result path of R22 ended at -46.3 ps:
+
+.. code-block:: text
+
+   534.4  534.4   clock network delay (propagated)
+    36.2 1039.2 ^ place7548/Y (BUFx6f_ASAP7_75t_R)
+   258.8 1298.0 v _16487_/Y (NAND2x1_ASAP7_75t_R)
+   123.3 1421.3 v _16488_/Y (OA211x2_ASAP7_75t_R)
+   462.3 1371.3   clock network delay (propagated)
+  -108.3   slack (VIOLATED)
+
+Two causes add up. The pointer's clock arrives 72 ps after the result
+register's, and the long wire from the spine's buffer to the result
+register's D-input cell in the north strip reaches a NAND2x1 whose input then
+slews at 451 ps, the worst pin of the slice. The egress read pointer's own
+D inputs follow at -76.0 to -65.3 ps. Setup repair resized 65 cells and
+swapped pins on 19, and hold repair at FF inserted 3 buffers. Before repair, 284 pins exceeded the slew limit at SS
 (worst 451 ps at ``_16487_/B``).
 
 .. list-table::
@@ -193,4 +209,5 @@ this run's databases; their latest figures are those of R20 and R22. The
 generated tables in ``doc/generated`` and ``signoff/llc_slice.bumps.toml``
 still describe R22's slice on the previous grid, and ``make top-final`` and
 ``make doc-tables`` write them again. The slice's routed setup before repair
-came out 21.7 ps worse than in R22, and its worst paths were not read.
+came out 21.7 ps worse than in R22; only its ten worst endpoints at SS were
+read, on the routed database with a session of its own.
