@@ -501,3 +501,15 @@ it arose.
        net of a failing path whose loads stand behind a macro. The bank's
        third round then routed within 2.2 ps of its estimate.
      - R20, R24
+   * - P16
+     - serious
+     - The slice's clock tree left the second link stage's 296 port registers
+       57 ps after the mean clock arrival, where sign-off allows 45.5 ps, and
+       neither the tree stage's estimate nor the global route saw it (about
+       25 ps). The stage's alignment of gated branches only delayed early
+       ones, and its M5 wire values make the spine's many short clock nets
+       too slow against the link's few long ones (R23).
+     - The tree stage judges the alignment on clock wire values fitted to
+       the routed slice, takes the tree builder's delay buffers out of a late
+       gated branch, and balances the port registers leaf by leaf.
+     - R26

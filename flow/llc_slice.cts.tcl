@@ -321,6 +321,14 @@ proc gate_lead {free gated} {
 # once left the 592 link flops about 200 ps ahead of the other registers, and the link ports'
 # registers must stand near the mean arrival.
 step "Aligning the branches"
+
+# Judge the alignment on clock wires of 0.03 ohm and 0.07 fF a micron. On the routed slice of R23,
+# the M5 values put the second link stage 25 ps after the mean where extraction puts it 57 ps
+# after, and the egress result registers 74 ps after where extraction puts them 47 ps after. These
+# values follow extraction within about 10 ps on both, since the link's branches run a few long
+# wires and the spine's many short ones.
+set_wire_rc -clock -resistance 0.03 -capacitance 0.07
+estimate_parasitics -placement
 set registers {}
 foreach pin [dict keys [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]] {
   dict set registers [sta::sta_to_db_pin $pin] 1
@@ -357,24 +365,77 @@ proc delay_clock_pin {clock_pin name x y} {
   estimate_parasitics -placement
 }
 
+# Find the tree builder's delay buffers on the way from the root to a branch's clock pin that clock
+# that pin alone, nearest the pin first
+proc branch_delay_buffers {clock_pin} {
+  set found {}
+  set pin $clock_pin
+  while {1} {
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match {BUF*} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set buffer [$driver getInst]
+    if {[string match {delaybuf_*} [$buffer getName]] && [branch_sinks $driver] eq [list $clock_pin]} {
+      lappend found $buffer
+    }
+    set pin [$buffer findITerm A]
+  }
+  return $found
+}
+
+# Take a buffer out of the tree, its loads moved onto its input net
+proc remove_clock_buffer {buffer} {
+  set input_net [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+  estimate_parasitics -placement
+}
+
+# Delay an early branch one buffer at a time, and speed a late one by taking out the tree builder's
+# delay buffers that clock it alone. The tree builder once left the second link stage 27 ps behind
+# the spine's registers at this stage, behind four delay buffers of its own.
 dict for {gate registers} $gates {
   set inst [$block findInst $gate]
   lassign [$inst getLocation] x y
+  set clock_pin [$inst findITerm [expr {[string match {ICG*} [[$inst getMaster] getName]] ? "CLK" : "A"}]]
   set lead [gate_lead $free $registers]
   set first_lead $lead
   set buffer_delay 20.0
   set added 0
   while {$lead > $buffer_delay / 2 && $added < 40} {
-    set clock_pin [$inst findITerm [expr {[string match {ICG*} [[$inst getMaster] getName]] ? "CLK" : "A"}]]
     delay_clock_pin $clock_pin [string map {. _} $gate]_delay_$added $x $y
     set previous $lead
     set lead [gate_lead $free $registers]
     set buffer_delay [expr {$previous - $lead}]
     incr added
   }
-  puts [format "Branch %s: %d registers %.1f ps ahead, %d buffers added, %.1f ps ahead now" \
-    $gate [llength $registers] $first_lead $added $lead]
+  set removed 0
+  set buffer_delay 20.0
+  foreach buffer [branch_delay_buffers $clock_pin] {
+    if {$lead >= -$buffer_delay / 2} {
+      break
+    }
+    remove_clock_buffer $buffer
+    set previous $lead
+    set lead [gate_lead $free $registers]
+    set buffer_delay [expr {$lead - $previous}]
+    incr removed
+  }
+  puts [format "Branch %s: %d registers %.1f ps ahead, %d buffers added, %d removed, %.1f ps ahead now" \
+    $gate [llength $registers] $first_lead $added $removed $lead]
 }
+
+# Go back to the M5 values for the banks' alignment, which counts from the banks' own insertion delay
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 
 # Mean arrival of the top's registers at the slow corner
 proc top_mean {} {
@@ -458,6 +519,151 @@ foreach pin $bank_clock_pins {
   puts [format "Bank %s: registers %.1f ps ahead, %d buffers added, %.1f ps ahead now" \
     [get_full_name $pin] $first_lead $added $lead]
 }
+
+# Find the clock pins of the port registers of clk, the registers on paths from the data inputs or
+# to the outputs, with the test controls held as in the functional mode
+proc port_register_pins {} {
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk pclk tck}} {
+      lappend inputs $port
+    }
+  }
+  set cells [dict create]
+  foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path_end endpoint]
+    if {![get_property $pin is_port]} {
+      dict set cells [sta::sta_to_db_inst [get_cells -of_objects $pin]] 1
+    }
+  }
+  foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1000] {
+    set pin [get_property $path_end startpoint]
+    if {![get_property $pin is_port]} {
+      dict set cells [sta::sta_to_db_inst [get_cells -of_objects $pin]] 1
+    }
+  }
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  set pins {}
+  foreach pin [dict keys [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[dict exists $cells [$iterm getInst]]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# Arrival of clk at each register's clock pin at the slow corner, midway between early and late
+proc clock_arrivals {} {
+  set arrivals [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    dict set arrivals [sta::sta_to_db_pin $pin] [sta::time_sta_ui [dict get $corners SS]]
+  }
+  return $arrivals
+}
+
+# Arrival at a buffer's input at the slow corner, with the arrivals brought up to date first
+proc input_arrival {buffer} {
+  set pin [get_pins -quiet "[$buffer getName]/A"]
+  if {$pin eq ""} {
+    return ""
+  }
+  sta::worst_slack_cmd max
+  return [pin_arrival $pin]
+}
+
+# Bring the port registers of each leaf to within 20 ps of the mean arrival of all registers, since
+# sign-off holds every port register to 45.5 ps of it. Delay an early leaf by a buffer ahead of its
+# leaf buffer. Hang a late leaf's buffer on the net one or two buffers higher, up to 80 um from that
+# net's driver, which skips the repeaters that the mending of slow nets put above it.
+step "Balancing the port registers"
+set_wire_rc -clock -resistance 0.03 -capacitance 0.07
+estimate_parasitics -placement
+set port_pins [port_register_pins]
+set tolerance 20.0
+set reach [expr {80.0 * $dbu}]
+set delayed 0
+set raised 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set arrivals [clock_arrivals]
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+
+  # Group the port registers by leaf buffer
+  set leaves [dict create]
+  foreach pin $port_pins {
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match {BUF*} [[[$driver getInst] getMaster] getName]]} {
+      dict lappend leaves [$driver getInst] [dict get $arrivals $pin]
+    }
+  }
+  set changes 0
+  set worst 0.0
+  dict for {leaf times} $leaves {
+    set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+    set worst [expr {abs($offset) > abs($worst) ? $offset : $worst}]
+    lassign [$leaf getLocation] x y
+    if {$offset < -$tolerance} {
+      delay_clock_pin [$leaf findITerm A] port_delay_$delayed $x $y
+      incr delayed
+      incr changes
+    } elseif {$offset > $tolerance} {
+
+      # Weigh the nets one and two buffers up
+      set leaf_arrival [input_arrival $leaf]
+      set best ""
+      set best_offset $offset
+      set buffer $leaf
+      for {set level 1} {$level <= 2} {incr level} {
+        set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match {BUF*} [[[$driver getInst] getMaster] getName]]} {
+          break
+        }
+        set buffer [$driver getInst]
+        set upper_arrival [input_arrival $buffer]
+        set upper_net [[$buffer findITerm A] getNet]
+        set upper_driver [$upper_net getFirstOutput]
+        if {$leaf_arrival eq "" || $upper_arrival eq "" || $upper_driver eq "NULL"} {
+          break
+        }
+        lassign [[$upper_driver getInst] getLocation] driver_x driver_y
+        if {abs($driver_x - $x) + abs($driver_y - $y) > $reach} {
+          puts [format "Port registers: %s stays, %s is %.0f um away" [$leaf getName] [[$upper_driver getInst] getName] [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu}]]
+          break
+        }
+        set new_offset [expr {$offset - ($leaf_arrival - $upper_arrival)}]
+        if {abs($new_offset) < abs($best_offset)} {
+          set best $upper_net
+          set best_offset $new_offset
+        }
+      }
+      if {$best ne ""} {
+        set input [$leaf findITerm A]
+        set old_net [$input getNet]
+        $input disconnect
+        $input connect $best
+
+        # Take out a buffer left with no load
+        set old_driver [[$old_net getFirstOutput] getInst]
+        if {[llength [$old_net getITerms]] == 1} {
+          odb::dbInst_destroy $old_driver
+          odb::dbNet_destroy $old_net
+        }
+        estimate_parasitics -placement
+        incr raised
+        incr changes
+      }
+    }
+  }
+  puts [format "Port registers, pass %d: %d leaves, worst %.1f ps from the mean of %.1f ps, %d changed" \
+    $pass [dict size $leaves] $worst $mean $changes]
+  if {!$changes} {
+    break
+  }
+}
+puts "Port registers: $delayed leaves delayed, $raised raised"
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 
 detailed_placement
 estimate_parasitics -placement

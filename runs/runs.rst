@@ -266,3 +266,25 @@ propagated clocks, and the DRC count is the detailed router's.
      - 0
      - 53.1% bank with macros
      - r24_bank_detours.rst
+   * - R25
+     - tag_bank, rounds 4 and 5 on R24 with repeaters on slow-slew nets, the
+       bare scan port buffered and a setup margin (not kept)
+     - repair rounds
+     - -67.4 after round 4, -39.8 after round 5
+     - -3,410; -999
+     - +6.9 FF
+     - 0
+     - 0
+     - 53.1% bank with macros
+     - r25_bank_slew_rounds.rst
+   * - R26
+     - llc_slice, clock tree balanced for the port registers, on R23's placed
+       slice
+     - clock tree and global route
+     - -81.4 after the tree, -113.5 at global route
+     - -729; -4,331
+     - -22.1 FF at global route
+     - 0
+     -
+     - 73% with banks
+     - r26_slice_port_clocks.rst
