@@ -288,3 +288,14 @@ propagated clocks, and the DRC count is the detailed router's.
      -
      - 73% with banks
      - r26_slice_port_clocks.rst
+   * - R27
+     - tag_bank, round 4 on R24 repaired on a global-route estimate of
+       every net (not kept)
+     - repair round, final stage and views
+     - +0.2 after the round, -5.8 at the final stage
+     - 0; -5.8
+     - +6.9 FF
+     - 0
+     - 0
+     - 53.1% bank with macros
+     - r27_bank_global_estimate.rst
