@@ -4,8 +4,9 @@ Slice clock tree balanced for its port registers
 This run changes the slice's clock tree stage so that the registers on port
 paths stand near the mean clock arrival, which the clock check of sign-off
 holds them to. It was judged on R23's placed slice, with R23's bank views, at
-the tree stage and at global route, and the slice was then rebuilt on R25's
-bank with the changed stage (see the end of this record).
+the tree stage and at global route, and the slice was then rebuilt with the
+changed stage on R24's bank, with ``make top-route`` at ten threads, through
+detailed routing and one extraction (see the end of this record).
 
 Cause
 -----
@@ -129,3 +130,49 @@ at +23 ps where extraction read +57 ps. The stage's own report of the port
 registers rests on the fitted values. The global-route stage of this trial
 ended with hold at -22.1 ps at FF on its final estimate, against +5.5 ps on
 R23, which the repair stage on the routed database has to mend.
+
+Rebuild on R24's bank
+---------------------
+
+``make top-route`` rebuilt the slice from its floorplan on R24's bank views
+with the changed stage. Detailed routing took 100 minutes and ended with no
+violation. The repair stage's first step then extracted the routed slice
+(``ECO_STEP=extract_before``); the stage's repair, the final stage and
+sign-off have not run on it. Against R23 at the same step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed and extracted, before repair
+     - R23
+     - This run
+   * - Port registers over 45.5 ps of the mean
+     - 312
+     - 10
+   * - Worst port register from the mean (ps)
+     - +120.2
+     - +102.4 (``cfg_inject_mask[0]_reg``)
+   * - Second link stage, result registers, mask registers (ps)
+     - +57, +46, +102
+     - -7, +52, +84
+   * - Setup at SS (ps)
+     - -108.3 (TNS -2,224)
+     - -95.1 (TNS -2,757)
+   * - Hold at SS and FF (ps)
+     - -1.2, -15.6
+     - -27.7, -19.7
+
+.. code-block:: text
+
+   Port registers, pass 2: 104 leaves, worst 77.8 ps from the mean of 488.5 ps, 0 changed
+   Port registers: 6 leaves delayed, 7 raised
+   5_3_eco_before SS    -95.1    -2757.1    -27.7    -111.5
+   5_3_eco_before FF    134.5        0.0    -19.7    -253.1
+
+The ten port registers left over are the ones that the tree stage could not
+move: eight result registers at +52 ps and two mask registers at +65.6 and
++102.4 ps. The worst setup path now ends at ``rsp_error[4]_reg`` (-95.1 ps);
+the path from ``rsp_ready`` into the egress FIFO's read pointer is no longer
+among the six worst endpoints. The worst hold paths at FF are scan paths into
+the first link stage (-19.7 ps), whose clock now comes 24 ps after the mean,
+for the repair stage to mend.

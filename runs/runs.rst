@@ -279,13 +279,15 @@ propagated clocks, and the DRC count is the detailed router's.
      - r25_bank_slew_rounds.rst
    * - R26
      - llc_slice, clock tree balanced for the port registers, on R23's placed
-       slice
-     - clock tree and global route
-     - -81.4 after the tree, -113.5 at global route
-     - -729; -4,331
-     - -22.1 FF at global route
+       slice, then rebuilt on R24's bank
+     - clock tree and global route on R23; detailed route and extraction on
+       R24's bank
+     - -81.4 after the tree, -113.5 at global route (R23's slice); -95.1
+       routed (rebuild)
+     - -729; -4,331; -2,757
+     - -19.7 FF routed
      - 0
-     -
+     - 0
      - 73% with banks
      - r26_slice_port_clocks.rst
    * - R27
