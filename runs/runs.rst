@@ -301,3 +301,14 @@ propagated clocks, and the DRC count is the detailed router's.
      - 0
      - 53.1% bank with macros
      - r27_bank_global_estimate.rst
+   * - R28
+     - tag_bank, round 4 on R24 with setup repaired on a global-route
+       estimate and hold on extraction (trial, not yet taken to views)
+     - repair round and final stage
+     - +1.2 after the round, 0.0 at the final stage
+     - 0
+     - +6.9 FF
+     - 0
+     - 0
+     - 53.1% bank with macros
+     - r28_bank_hold_on_extraction.rst
