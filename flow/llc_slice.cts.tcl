@@ -573,10 +573,200 @@ proc input_arrival {buffer} {
   return [pin_arrival $pin]
 }
 
+# Name the first driver above a clock buffer that is not a buffer, the clock gate or the port's net
+proc clock_source {buffer} {
+  while {1} {
+    set net [[$buffer findITerm A] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set buffer [$driver getInst]
+    if {![string match {BUF*} [[$buffer getMaster] getName]]} {
+      return [$buffer getName]
+    }
+  }
+}
+
+# Tell whether a buffer up to four levels above a leaf was hung higher earlier in the pass
+proc below_raised {leaf} {
+  global raised_in_pass
+  set node $leaf
+  for {set up 1} {$up <= 4} {incr up} {
+    set driver [[[$node findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set node [$driver getInst]
+    if {[dict exists $raised_in_pass $node]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Hang a late leaf's ancestor, up to three buffers above it, on a net one to three buffers higher
+# whose driver stands within reach, where every port register below that ancestor stands more than
+# the tolerance after the mean. The tree builder's branches to the north edge run up and down the
+# spine through buffers with one load each, so a late leaf's own ancestors within reach of it lie
+# on the same slow branch. Return 1 if a buffer was hung higher, and -1 if one above the leaf was
+# hung higher earlier in the pass, which leaves the leaf's arrivals out of date.
+proc raise_late_branch {leaf arrivals mean tolerance port_pins reach} {
+  global dbu raised_in_pass
+  set node $leaf
+  for {set up 1} {$up <= 3} {incr up} {
+    set driver [[[$node findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match {BUF*} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set node [$driver getInst]
+    if {[dict exists $raised_in_pass $node]} {
+      return -1
+    }
+
+    # Port registers below the ancestor
+    set offsets {}
+    foreach sink [branch_sinks [$node findITerm Y]] {
+      if {[dict exists $arrivals $sink] && [lsearch -exact $port_pins $sink] >= 0} {
+        lappend offsets [expr {[dict get $arrivals $sink] - $mean}]
+      }
+    }
+    if {![llength $offsets] || [tcl::mathfunc::min {*}$offsets] <= $tolerance} {
+      return 0
+    }
+    set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+
+    # Weigh the nets one to three buffers higher
+    set node_arrival [input_arrival $node]
+    lassign [$node getLocation] x y
+    set best ""
+    set best_offset $offset
+    set buffer $node
+    for {set level 1} {$level <= 3} {incr level} {
+      set upper [[[$buffer findITerm A] getNet] getFirstOutput]
+      if {$upper eq "NULL" || ![string match {BUF*} [[[$upper getInst] getMaster] getName]]} {
+        break
+      }
+      set buffer [$upper getInst]
+      set upper_net [[$buffer findITerm A] getNet]
+      set upper_driver [$upper_net getFirstOutput]
+      set upper_arrival [input_arrival $buffer]
+      if {$node_arrival eq "" || $upper_arrival eq "" || $upper_driver eq "NULL"} {
+        break
+      }
+      lassign [[$upper_driver getInst] getLocation] driver_x driver_y
+      if {abs($driver_x - $x) + abs($driver_y - $y) > $reach} {
+        continue
+      }
+      set new_offset [expr {$offset - ($node_arrival - $upper_arrival)}]
+      if {abs($new_offset) < abs($best_offset)} {
+        set best $upper_net
+        set best_offset $new_offset
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+
+    # Hang it, and take out the buffers left with no load above its old place
+    set input [$node findITerm A]
+    set old_net [$input getNet]
+    $input disconnect
+    $input connect $best
+    while {[llength [$old_net getITerms]] == 1} {
+      set old_driver [[$old_net getFirstOutput] getInst]
+      set above [[$old_driver findITerm A] getNet]
+      odb::dbInst_destroy $old_driver
+      odb::dbNet_destroy $old_net
+      set old_net $above
+    }
+    dict set raised_in_pass $node 1
+    puts [format "Port registers: %s hung on %s, %d registers from %.1f to %.1f ps from the mean" \
+      [$node getName] [$best getName] [llength $offsets] $offset $best_offset]
+    estimate_parasitics -placement
+    return 1
+  }
+  return 0
+}
+
+# Move each port register of a late leaf that stands more than the tolerance after the mean onto
+# the leaf net of the same gate whose registers stand nearest the mean, with that net's driver up to
+# 40 um from the register. The far result registers' ancestors stand 168 to 188 um away, too far
+# to hang their leaf buffers higher. Return the number of registers moved.
+proc move_late_registers {leaf arrivals mean tolerance port_pins} {
+  global dbu
+  set block [ord::get_db_block]
+  set source [clock_source $leaf]
+  set own_net [[$leaf findITerm Y] getNet]
+  set reach [expr {40.0 * $dbu}]
+
+  # Leaf nets with their registers' mean arrival
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {$inst eq $leaf || ![string match {BUF*} [[$inst getMaster] getName]] || [string match {clk_bank_*} [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set total 0.0
+    set count 0
+    foreach load [$net getITerms] {
+      if {[dict exists $arrivals $load]} {
+        set total [expr {$total + [dict get $arrivals $load]}]
+        incr count
+      }
+    }
+    if {$count} {
+      lappend candidates [list $inst $net [expr {$total / $count - $mean}]]
+    }
+  }
+
+  set moved 0
+  foreach iterm [$own_net getITerms] {
+    if {![dict exists $arrivals $iterm] || [lsearch -exact $port_pins $iterm] < 0} {
+      continue
+    }
+    set offset [expr {[dict get $arrivals $iterm] - $mean}]
+    if {$offset <= $tolerance} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    set best_offset $offset
+    foreach candidate $candidates {
+      lassign $candidate inst net new_offset
+      lassign [$inst getLocation] driver_x driver_y
+      if {abs($driver_x - $x) + abs($driver_y - $y) > $reach || abs($new_offset) >= abs($best_offset) - 5.0} {
+        continue
+      }
+      if {[clock_source $inst] ne $source} {
+        continue
+      }
+      set best $net
+      set best_offset $new_offset
+    }
+    if {$best ne ""} {
+      $iterm disconnect
+      $iterm connect $best
+      puts [format "Port registers: %s moved from %s to %s, %.1f to %.1f ps from the mean" \
+        [[$iterm getInst] getName] [$own_net getName] [$best getName] $offset $best_offset]
+      incr moved
+    }
+  }
+  if {$moved} {
+    estimate_parasitics -placement
+  }
+  return $moved
+}
+
 # Bring the port registers of each leaf to within 20 ps of the mean arrival of all registers, since
 # sign-off holds every port register to 45.5 ps of it. Delay an early leaf by a buffer ahead of its
 # leaf buffer. Hang a late leaf's buffer on the net one or two buffers higher, up to 80 um from that
-# net's driver, which skips the repeaters that the mending of slow nets put above it.
+# net's driver, which skips the repeaters that the mending of slow nets put above it. Where no such
+# net lies within reach, hang the late branch above the leaf higher, or else move the leaf's late
+# registers onto a nearby leaf net.
 step "Balancing the port registers"
 set_wire_rc -clock -resistance 0.03 -capacitance 0.07
 estimate_parasitics -placement
@@ -585,7 +775,9 @@ set tolerance 20.0
 set reach [expr {80.0 * $dbu}]
 set delayed 0
 set raised 0
+set rehung 0
 for {set pass 1} {$pass <= 4} {incr pass} {
+  set raised_in_pass [dict create]
   set arrivals [clock_arrivals]
   set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
 
@@ -607,7 +799,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       delay_clock_pin [$leaf findITerm A] port_delay_$delayed $x $y
       incr delayed
       incr changes
-    } elseif {$offset > $tolerance} {
+    } elseif {$offset > $tolerance && ![below_raised $leaf]} {
 
       # Weigh the nets one and two buffers up
       set leaf_arrival [input_arrival $leaf]
@@ -637,6 +829,20 @@ for {set pass 1} {$pass <= 4} {incr pass} {
           set best_offset $new_offset
         }
       }
+      # Otherwise hang a late branch above the leaf higher, or move the leaf's late registers onto
+      # nearer leaf nets
+      set branch 0
+      if {$best eq ""} {
+        set branch [raise_late_branch $leaf $arrivals $mean $tolerance $port_pins $reach]
+      }
+      if {$branch == 1} {
+        incr raised
+        incr changes
+      } elseif {$best eq "" && $branch == 0} {
+        set moved [move_late_registers $leaf $arrivals $mean $tolerance $port_pins]
+        incr changes $moved
+        incr rehung $moved
+      }
       if {$best ne ""} {
         set input [$leaf findITerm A]
         set old_net [$input getNet]
@@ -661,7 +867,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     break
   }
 }
-puts "Port registers: $delayed leaves delayed, $raised raised"
+puts "Port registers: $delayed leaves delayed, $raised raised, $rehung registers moved"
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 

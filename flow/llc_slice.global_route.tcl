@@ -33,13 +33,16 @@ foreach corner {SS FF} {
   read_spef -corner $corner $out/5_1_global_route_$corner.spef
 }
 
-# Repair slew and capacitance on the routed wires, with the clock nets held
+# Repair slew and capacitance on the routed wires, with the clock nets held, and with 30% to spare.
+# The routed slice of R26 read 302 pins over the 320 ps limit where this estimate read 68: the long
+# nets in the spine's dense buses extract up to half again the capacitance that the estimate gives
+# them, since their neighbours run beside them the whole way.
 step "Repairing the design"
 set clock_nets [clock_network_nets]
 foreach net $clock_nets {
   $net setDoNotTouch 1
 }
-repair_design
+repair_design -slew_margin 30 -cap_margin 30
 
 # Repair setup, then hold with the margin that the tree stage used. Keep the repeaters on long
 # wires: without them, repair replaced the five repeaters of each link bit with one BUFx24, which
