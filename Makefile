@@ -511,8 +511,10 @@ mbist-netlist:
 	@grep -E "^mbist_netlist: status" $(BUILD)/mbist_netlist_case.log
 	@echo "The MBIST netlist check fails when a planted fault is expected to pass"
 
-# Pictures of both routed levels, without the supply straps
+# Pictures of both routed levels, without the supply straps, drawn off-screen since the machine has
+# no display
 .PHONY: pictures
+pictures: export QT_QPA_PLATFORM = offscreen
 pictures: $(BANK)/6_final.odb $(TOP)/6_final.odb
 	$(BANK_RUN) DB=$(BANK)/6_final.odb PICTURE=$(BANK)/6_final.png $(OPENROAD) flow/picture.tcl
 	$(TOP_RUN) DB=$(TOP)/6_final.odb PICTURE=$(TOP)/6_final.png $(OPENROAD) flow/picture.tcl
