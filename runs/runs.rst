@@ -312,3 +312,36 @@ propagated clocks, and the DRC count is the detailed router's.
      - 0
      - 53.1% bank with macros
      - r28_bank_hold_on_extraction.rst
+   * - R29
+     - tag_bank, rounds 2 and 3 from R24's first round on a global-route
+       estimate with its measured optimism as setup margin, with slew
+       repeaters and port buffers
+     - repair rounds, final stage, views and sign-off
+     - +7.4 at the final stage (fixed 5 ps margin -15.3, not kept)
+     - 0
+     - +6.8 FF
+     - 0
+     - 0
+     - 53.2% bank with macros
+     - r29_bank_estimate_margin.rst
+   * - R30
+     - llc_slice, late port-register branches hung higher and slew repaired
+       with 30% to spare, on R26's placed slice and R24's bank
+     - clock tree and global route
+     - -81.1 after the tree, -83.2 at global route (R26 -84.1, -106.2)
+     - -756; -4,139
+     - +3.6 FF at global route
+     - 0
+     -
+     -
+     - r30_slice_port_branches.rst
+   * - R31
+     - llc_slice, rebuilt with make on R29's bank with R30's stages
+     - global route; detailed routing started
+     - -81.6 after the tree, -102.2 at global route
+     - -813; -1,517
+     - -23.7 FF at global route
+     - 0
+     -
+     -
+     - r31_slice_rebuild.rst

@@ -28,15 +28,15 @@ tag_bank,bench_same_bank_lookups_per_kcycle,500
 tag_bank,bench_training_latency_cycles,5
 tag_bank,bench_workload_end_ns,3028.8
 tag_bank,bench_workload_start_ns,287.105
-tag_bank,cell_area_um2,4347.33
+tag_bank,cell_area_um2,4353.47
 tag_bank,core_area_um2,22085.9
 tag_bank,die_area_um2,22733.9
 tag_bank,excepted_endpoints,0
 tag_bank,exceptions,8
-tag_bank,hold_slack_ns,0.004383
+tag_bank,hold_slack_ns,0.006838
 tag_bank,period_ns,0.909
-tag_bank,power_mw,59.712
-tag_bank,setup_slack_ns,-0.001517
+tag_bank,power_mw,59.7256
+tag_bank,setup_slack_ns,0.007374
 tag_bank,synth_cells,26906
 tag_bank,timed_endpoints,43224
-tag_bank,wire_length_um,248645
+tag_bank,wire_length_um,247349
