@@ -345,3 +345,13 @@ propagated clocks, and the DRC count is the detailed router's.
      -
      -
      - r31_slice_rebuild.rst
+   * - R32
+     - tag_bank, rebuilt with make from an empty build folder
+     - sign-off, SIGNOFF PASS
+     - +7.4
+     - 0
+     - +6.8 FF
+     - 0
+     - 0
+     - 4,354
+     - r32_bank_rebuild.rst
