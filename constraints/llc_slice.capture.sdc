@@ -20,6 +20,11 @@ set apb_budget 2500
 set jtag_budget 10000
 source constraints/llc_slice.sdc
 
+# Leave the scan outputs untimed at speed. Nothing but the tester reads them, and it strobes them
+# only while it shifts, a shift period or more after any capture edge. The shift mode times the
+# same paths with 30% of its 10 ns period, the budget that the specification gives the scan ports.
+set_false_path -to [get_ports scan_out*]
+
 # Bound the crossings between clk and pclk to one clk period, so that data qualified by a
 # synchronized toggle has settled when the toggle arrives.
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] 909

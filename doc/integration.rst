@@ -130,8 +130,9 @@ every output loads 5 fF.
    * - scan
      - ``scan_in``, ``scan_out``
      - ``clk`` or ``pclk``
-     - 30% of the period; ``scan_out`` counts to the falling edge of ``clk``
-     - 3,000 ps, the same edges
+     - ``scan_in`` 30% of the period; ``scan_out`` untimed, since only the
+       tester reads it, while it shifts
+     - 3,000 ps; ``scan_out`` counts to the falling edge of ``clk``
    * - resets
      - ``rst_n``, ``presetn``, ``trst_n``
      - none

@@ -242,8 +242,10 @@ output comes from a register, except ``req_ready`` and ``apb_pready``, which
 are a register ANDed with the raw reset pin. In ``shift``, ``clk`` and ``pclk``
 are pulsed from one edge. Each ``scan_in`` is timed against the clock of the
 first register of its chain, with 30% of that clock's period. Each
-``scan_out`` comes from a bank's negative-level lockup latch, so its 30% of
-the ``clk`` period is counted to the falling edge, as for ``tdo``.
+``scan_out`` comes from a bank's negative-level lockup latch, so in ``shift``
+its 30% of the ``clk`` period is counted to the falling edge, as for ``tdo``.
+In ``func``, ``capture`` and ``mbist`` the constraints leave ``scan_out``
+untimed, because only the tester reads it, and only while it shifts.
 
 Requests
 ========

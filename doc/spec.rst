@@ -195,6 +195,13 @@ Stitched chains), so in ``shift`` it takes SI and the D input is not used. ``mak
 that every ``clk`` and ``pclk`` scan flop stands in a chain and shifts on
 ``scan_en``.
 
+In ``func``, ``capture`` and ``mbist`` the constraints leave the paths to
+``scan_out`` untimed (``set_false_path -to``). Nothing but the tester reads
+these ports, and it strobes them only while it shifts, a shift period or more
+after any capture edge, so their budget is 30% of the shift period, which the
+``shift`` constraints time. The functional budget had asked a bank in the
+upper row to bring its end latch's bit across the slice in 70% of 909 ps.
+
 What a reset of each domain does on its own is stated in the interface
 specification, section Resets.
 

@@ -19,12 +19,16 @@ proc read_corner_views {corners} {
 }
 
 # Read the functional constraints with the clocks propagated, and leave the test controls free so
-# that repair also sees the shift paths. Each mode's constraints hold them for sign-off.
+# that repair also sees the shift paths' hold. Each mode's constraints hold them for sign-off.
+# Leave out the setup of the shift paths into the scan inputs of the flops and the banks, since the
+# chains shift at 100 MHz and the shift mode times them at its 10 ns period. Under the functional
+# clock, the links into the banks' scan inputs read up to -54 ps and led setup repair.
 proc read_built_constraints {} {
   set ::clock_tree_built 1
   read_sdc constraints/llc_slice.func.sdc
   set_propagated_clock [all_clocks]
   unset_case_analysis [get_ports {scan_en scan_mode}]
+  set_false_path -setup -to [concat [get_pins -quiet */SI] [get_pins -quiet g_bank*/scan_in*]]
 }
 
 # Report setup and hold of every corner, print the table and write it as the stage's report

@@ -673,7 +673,7 @@ proc raise_late_branch {leaf arrivals mean tolerance port_pins reach} {
     set old_net [$input getNet]
     $input disconnect
     $input connect $best
-    while {[llength [$old_net getITerms]] == 1} {
+    while {[llength [$old_net getITerms]] == 1 && [$old_net getFirstOutput] ne "NULL"} {
       set old_driver [[$old_net getFirstOutput] getInst]
       set above [[$old_driver findITerm A] getNet]
       odb::dbInst_destroy $old_driver
@@ -849,10 +849,11 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         $input disconnect
         $input connect $best
 
-        # Take out a buffer left with no load
-        set old_driver [[$old_net getFirstOutput] getInst]
-        if {[llength [$old_net getITerms]] == 1} {
-          odb::dbInst_destroy $old_driver
+        # Take out a buffer left with no load. A net that the clock port drives has no output
+        # instance terminal and stays.
+        set old_output [$old_net getFirstOutput]
+        if {$old_output ne "NULL" && [llength [$old_net getITerms]] == 1} {
+          odb::dbInst_destroy [$old_output getInst]
           odb::dbNet_destroy $old_net
         }
         estimate_parasitics -placement

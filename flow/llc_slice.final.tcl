@@ -52,6 +52,7 @@ foreach corner {SS TT FF} {
 foreach corner {SS FF} {
   read_spef -corner $corner $out/6_final_$corner.spef
 }
+read_built_constraints
 
 # Report timing, the clock trees, area and cells
 step "Reporting"

@@ -22,6 +22,11 @@ step "Routing globally"
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $out/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing -spef_file $out/5_1_global_route.spef
+
+# Read the constraints again on the routed parasitics, because the ports' delays count from the
+# register whose clock arrives nearest the mean, and chosen without wires that register came 35 ps
+# after the mean, which left the outputs that much too easy
+read_built_constraints
 report_stage 5_1_global_route_first
 
 # Repair on the routed parasitics, written out and read back over placement estimates. Repair
@@ -66,6 +71,7 @@ global_route -congestion_iterations 50 -congestion_report_file $out/5_1_congesti
 check_antennas -report_file $out/5_1_antennas.rpt
 
 estimate_parasitics -global_routing
+read_built_constraints
 report_stage 5_1_global_route
 report_clock_tree 5_1_global_route
 write_db $out/5_1_global_route.odb
