@@ -253,6 +253,26 @@ foreach {stage fraction} {link_middle 1 link_out 2} {
   puts "Placed the $stage stage's [llength $registers] registers at [format %.0f [expr {$left / double($dbu)}]] um"
 }
 
+# Place the ingress head's registers in the spine below the first link stage, beside the request
+# bus's per-bank valid registers, which the placer puts near 250 um between the banks. The dispatch
+# decision reads the head's bank bits and those valid registers, and loads every head register.
+# Left to the placer, the head stood by the mesh-stop ports at the west end, and the decision's
+# load enable came back about 180 um through five buffers to it.
+set head [concat \
+  [registers_named {^dispatch_addr\[(\d+)\]_reg$} 40] \
+  [registers_named {^dispatch_pc\[(\d+)\]_reg$} 11] \
+  [registers_named {^dispatch_opcode\[(\d+)\]_reg$} 4]]
+set head_columns 14
+set pitch [expr {2 * [[[lindex $head 0] getMaster] getWidth]}]
+set left [expr {int(250.0 * $dbu) - $head_columns * $pitch / 2}]
+set index 0
+foreach inst $head {
+  set row [lindex $spine_rows [expr {$first_row - 4 - 2 * ($index / $head_columns)}] 1]
+  place_register $inst $row [expr {$left + ($index % $head_columns) * $pitch}]
+  incr index
+}
+puts "Placed the ingress head's [llength $head] registers at [format %.0f [expr {$left / double($dbu)}]] um"
+
 # Place each result output's register in the north strip, under its pin, alternating between the
 # strip's two top rows, so that the long wire over the upper banks lies before the register
 proc port_register {port} {
