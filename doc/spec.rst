@@ -808,13 +808,18 @@ the east and west strips beside the bank rows: they keep the top's logic out
 and let repair buffers in. The central channel (x = 339 to 351) carries the
 clock trunk.
 
-The floorplan places two groups of registers by hand before global placement.
+The floorplan places three groups of registers by hand before global placement.
 The link's first stage, 297 registers, stands as a block centred at x = 230
 and the second stage at x = 460, each in the middle of the spine, 15 registers
 wide and 20 rows tall with a free row and a free register width between
 registers, in bit order from the spine's south edge. Each span of the link
 (west port to the first stage, stage to stage, second stage to east port) is
-then about 230 um of buffered wire. Each result output's register stands in the
+then about 230 um of buffered wire. The ingress head's 55 registers stand as a
+block centred at x = 250 below the first stage, 14 registers wide on every
+other row, beside the request bus's per-bank valid registers. The dispatch
+decision reads both and loads every head register, so the head stands by the
+decision rather than by the mesh-stop ports, from which its inputs have a full
+cycle less the port budget. Each result output's register stands in the
 north strip under its pin, so that the long wire over the upper banks comes
 before the register and the output leaves it directly. Legalization may move
 these registers by a few sites.

@@ -355,3 +355,16 @@ propagated clocks, and the DRC count is the detailed router's.
      - 0
      - 4,354
      - r32_bank_rebuild.rst
+   * - R33
+     - llc_slice, scan_out untimed at speed, shift setup left to the shift
+       mode, ingress head placed by hand, on the bank rebuilt with R32's
+       figures
+     - global route; detailed routing started
+     - -8.4 after the tree, -36.9 at global route (-61.1 with the head by the
+       ports)
+     - -11; -2,298
+     - -20.6 FF at global route
+     - 0
+     -
+     -
+     - r33_slice_scan_out.rst
