@@ -157,6 +157,119 @@ ready gate, which now stands in the spine), the result address registers
 scan links from the head into the first link stage, which the scan stitch
 joined once they stood side by side, for the repair stage to mend.
 
+Detailed route and repair
+-------------------------
+
+The detailed route took 41 minutes at ten threads, from 5,114 violations
+after its first pass to 734, 419, 5, 1, 1 and none. Routed and extracted,
+before repair, the slice read:
+
+.. code-block:: text
+
+   5_3_eco_read   SS         -134.2      -2715.7       -2.7         -2.7
+   5_3_eco_read   FF          142.8          0.0       -1.0         -1.0
+   rsp_addr[9]_reg/D (SDFHx1_ASAP7_75t_L) 1371.95 1506.17 -134.22 (VIOLATED)
+   rsp_addr[14]_reg/D (SDFHx1_ASAP7_75t_L) 1371.33 1494.42 -123.08 (VIOLATED)
+   rsp_opcode[1]_reg/D (SDFHx1_ASAP7_75t_L) 1371.73 1449.24  -77.50 (VIOLATED)
+   u_egress.entries[1][82]_reg/D (SDFHx1_ASAP7_75t_L) 1376.19 1448.11  -71.91 (VIOLATED)
+
+Only 112 endpoints fail, against 2,298 ps of TNS at global route, but the
+worst lost 97 ps. On the worst path the egress FIFO's read pointer selects
+the result address, and ``place7498`` (BUFx5) drives the selected bit about
+180 um north from the spine over an upper bank to ``_16344_`` under the
+result register. The global route put 34.2 fF on that net and the NAND's
+input at 113 ps of slew, for -7.0 ps; extraction puts 46.4 fF on it and
+385.5 ps of slew at the NAND's input, whose delay rises from 122 to 206 ps.
+This is the estimate's optimism on long nets over the banks that R30 found,
+which the global route stage's 30% slew margin covers for slew repair but
+not for setup. Ten pins exceed the 320 ps slew limit at SS, the worst this
+one, against 283 on R23's final slice.
+
+On the extracted parasitics 53 port registers stand more than 45.5 ps from
+the mean clock arrival, 46 of them the ingress spare entry's registers by the
+mesh-stop ports at +46 to +60 ps, which the tree stage's fitted clock wires
+had put within it.
+
+The repair stage's one round then resized 117 cells (85 of them to a faster
+threshold voltage), cloned one, swapped pins on nine and inserted 28 hold
+buffers, which read +0.4 ps at SS and +9.7 / +8.4 ps of hold at SS / FF on
+the extraction with placement estimates for the changed nets. Its incremental
+detailed route of 205 nets stopped on a pin without an access point
+(``u_egress.entries[6][63]_reg/SE``, DRT-1231). The stage took the wires off
+that cell's nets as well and routed again, which went from 1,892 violations
+to 151 in two passes and then held at 151 through 62 more, and the stage
+ended there after 70 minutes. Extracted again:
+
+.. code-block:: text
+
+   5_3_eco        SS          -66.5        -81.1        9.8          0.0
+   5_3_eco        FF          142.8          0.0        8.0          0.0
+   rsp_addr[14]_reg/D (SDFHx1_ASAP7_75t_L) 1382.65 1449.11  -66.46 (VIOLATED)
+   snapshot[155]_reg/D (SDFHx1_ASAP7_75t_L) 1319.83 1322.93   -3.10 (VIOLATED)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Global route
+     - Routed, before repair
+     - After the repair stage
+   * - Setup at SS, worst / TNS (ps)
+     - -36.9 / -2,298
+     - -134.2 / -2,716
+     - -66.5 / -81
+   * - Hold at SS / FF (ps)
+     - -7.6 / -20.6
+     - -2.7 / -1.0
+     - +9.8 / +8.0
+   * - Pins over the 320 ps slew limit at SS
+     -
+     - 10 (worst 385.5 ps)
+     - 10 (worst 368.9 ps)
+   * - Detailed route violations
+     -
+     - 0
+     - 151
+
+Nine endpoints still fail, all but one within 3.1 ps. The last,
+``rsp_addr[14]_reg``, has the same cause as the worst path before repair: a
+BUFx6f in the spine drives 46.2 fF over an upper bank to the result
+register's multiplexer, whose input sees 367 ps of slew and whose delay is
+213 ps. The four slowest slew pins are such nets. The slice's repair stage
+repairs neither slew nor these nets' length, which the bank's rounds do with
+a repeater halfway along the way round a macro.
+
+The 151 violations are 97 metal spacing, 21 end-of-line keep-out, 17 shorts
+and 16 others, 77 of them on M2, 46 on M1, 18 on M3 and 9 on M4, spread
+from x = 229 to 563 um. Their cause was not read in this run.
+
+Final stage and own checks
+--------------------------
+
+``make THREADS=10 build/llc_slice/6_final.odb`` filled and extracted the
+repaired slice with the same figures (-66.5 ps setup at SS, +8.0 ps hold at
+FF). The project's own checks on it, with R33's final bank:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan check of the final slice, ``scripts/check_scan.tcl``
+     - SCAN PASS, 32 chains of 1,326 to 1,327 flops, 7 lockup latches
+   * - Shift simulation of the final slice netlist, ``scripts/scan_shift.sh``
+     - SCAN PASS on all 32 chains
+   * - Slice targets, ``scripts/check_targets.tcl``
+     - TARGETS PASS, widest channel 11.99 um, no SLVT cell
+   * - Flat timing, ``make flat-timing``, SS
+     - func, capture and mbist -66.5 ps setup, +21.4 ps hold; shift +619.0 ps
+   * - Flat timing, FF
+     - every mode passes, hold +6.8 ps
+
+Flat timing reads the slice's own path into ``rsp_addr[14]_reg`` as worst,
+and nothing inside the bank. The layout picture ``runs/llc_slice_route.png``
+is this final slice.
+
 What failed or went unchecked
 -----------------------------
 
@@ -166,8 +279,7 @@ constraints and the stages with each other. The false path to ``scan_out``
 rests on the tester's protocol as the specification gives it; no testbench
 asserts that ``scan_out`` is read only while the chains shift. The first
 slice on the final bank was stopped 32 minutes into its detailed route, when
-the head's placement was measured, so neither slice has a routed figure from
-before the head moved. The databases of the slice with the head placed by
+the head's placement was measured, so it has no routed figure. The databases of the slice with the head placed by
 hand were not rebuilt by ``make`` itself from the floorplan on; the stage
 scripts, inputs and thread count were those that ``make`` uses. The tree stage
 stopped with ``invalid command name "NULL"`` while it balanced the port

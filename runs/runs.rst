@@ -359,12 +359,12 @@ propagated clocks, and the DRC count is the detailed router's.
      - llc_slice, scan_out untimed at speed, shift setup left to the shift
        mode, ingress head placed by hand, on the bank rebuilt with R32's
        figures
-     - global route; detailed routing started
-     - -8.4 after the tree, -36.9 at global route (-61.1 with the head by the
-       ports)
-     - -11; -2,298
-     - -20.6 FF at global route
+     - repair stage
+     - -36.9 at global route (-61.1 with the head by the ports), -134.2
+       routed, -66.5 after repair
+     - -2,298; -2,716; -81
+     - +8.0 FF after repair
      - 0
-     -
+     - 151
      -
      - r33_slice_scan_out.rst
