@@ -16,7 +16,7 @@ Cause
 The trial slice was built with the committed stages at five threads on bank
 views written from the routed bank before its repair stage, so that its
 stages could run while the bank's repair rounds ran. Its global route read
--118.9 ps at SS, and its seven worst endpoints were ``scan_out`` ports:
+-118.9 ps at SS, and its worst endpoints were ``scan_out`` ports:
 
 .. code-block:: text
 
