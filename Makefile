@@ -321,14 +321,19 @@ $(TOP)/eco.stamp: $(TOP)/5_2_route.odb FORCE
 $(TOP)/5_3_eco.odb: $(TOP)/eco.stamp
 	$(call eco_rounds,$(TOP_RUN),$(TOP),5_2_route,5_3_eco,$(TOP_ECO_ROUNDS))
 
-# Finish the repaired slice: route again the nets in the repair stage's route violations until
-# none is left
+# Finish the repaired slice in rounds: mend its slow clock pins and late branches, repair it once
+# more on its extracted parasitics, and route the changes with the nets in the last route's
+# violations until none is left
+TOP_FINISH_ROUNDS ?= 2
+
 $(TOP)/finish.stamp: $(TOP)/5_3_eco.odb FORCE
 	$(call refresh,$< $(BANK_VIEWS) $(TOP_STAGE) flow/llc_slice.finish.tcl $(TOP_SDC))
 
 $(TOP)/5_4_finish.odb: $(TOP)/finish.stamp
-	for step in route extract; do \
-	  $(TOP_RUN) FINISH_STEP=$$step $(OPENROAD) flow/llc_slice.finish.tcl 2>&1 | tee $(TOP)/5_4_finish_$$step.log || exit 1; \
+	for round in $$(seq 1 $(TOP_FINISH_ROUNDS)); do \
+	  for step in repair extract; do \
+	    $(TOP_RUN) FINISH_ROUND=$$round FINISH_ROUNDS=$(TOP_FINISH_ROUNDS) FINISH_STEP=$$step $(OPENROAD) flow/llc_slice.finish.tcl 2>&1 | tee $(TOP)/5_4_finish_$${round}_$$step.log || exit 1; \
+	  done; \
 	done
 
 $(TOP)/final.stamp: $(TOP)/5_4_finish.odb FORCE

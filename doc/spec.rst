@@ -898,12 +898,24 @@ leaf driver whose registers see more than 48 ps moves to the middle of its
 registers. The clock limit is 60 ps at TT, and the estimates read about 15%
 under the routed slew.
 
-After its repair stage, the slice goes through a finish stage on the routed
-database. The repair stage's incremental detailed route can stop improving
-with violations left, which its later passes no longer touch. The finish
-stage takes the wires off every net named in them, routes those nets again
-from their guides, and repeats this until no violation is left, at most
-four times.
+After its repair stage, the slice goes through a finish stage of two rounds on
+the routed database, each of which reads the last extracted parasitics. A
+round first mends the clock. It moves each register whose clock pin reads
+over 60 ps of slew at SS beside the driver of its clock net, and it hangs the
+highest clock buffer whose port registers all stand more than 25 ps after
+their mean arrival at SS, and some more than 40 ps, on the net above its
+driver, which takes one buffer out of their way. It estimates the edited nets
+on placement and then repairs slew and capacitance with 10% to spare, setup
+at SS and hold at FF with 15 ps to spare, without swapping pins. A swapped pin
+keeps its net's extracted parasitics under the old pin's name, which the timer
+then no longer sees, so that repair reads a crossing net as if it had no
+wire. The first round repairs setup with 25 ps to spare and may add
+repeaters, whose straight-line estimates read up to 25 ps better than their
+routes. The second resizes alone, with 10 ps to spare, and keeps the routed
+wires. Each round legalizes the changed cells alone and routes the changed
+nets, with every net named in the last route's violations, globally and then
+in detail. If violations are left, it takes the wires off their nets and
+routes again, at most four times in all.
 
 The bank's abstract (its LEF, and Liberty models at SS, TT and FF, each corner
 written in a session of its own from ``constraints/tag_bank.abstract.sdc``,
