@@ -379,3 +379,14 @@ propagated clocks, and the DRC count is the detailed router's.
      - 0
      - 2,951
      - r34_slice_finish.rst
+   * - R35
+     - llc_slice, finish stage repairing again without pin swaps, with the
+       slow clock pin and late branches mended, on R33's bank
+     - finish stage, first round; not signed off
+     - -2.2
+     - -9
+     - +9.0 FF
+     - 0
+     - 0
+     -
+     - r35_slice_finish_repair.rst
