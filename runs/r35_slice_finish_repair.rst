@@ -130,13 +130,24 @@ The build
 D's round is the build's first finish round (``5_4_finish_1``), taken in with
 the stamp that ``make`` writes for the stage. It ran at ten threads, as
 ``make`` does, with the stage's commands under the names of a single round.
-The second round runs with ``make``'s command at ten threads on it; its result
-and the final stage on it are in the table of runs once measured.
+The second round then ran with ``make``'s command at ten threads on it. It
+resized two cells and added 16 hold buffers, routed 46 nets again (551, 102,
+99, 1, 1 and then no violations) and read on its own extraction:
+
+.. code-block:: text
+
+   Stage          Corner   Setup_ps    Setup_TNS    Hold_ps     Hold_TNS
+   5_4_finish     SS            2.8          0.0       22.2          0.0
+   5_4_finish     FF          153.4          0.0       15.0          0.0
+
+with no pin over the slew or capacitance limit at SS or FF. The final stage
+has not yet run on it.
 
 What was not done
 -----------------
 
-No sign-off run has been made on any of these trials, so the clock check's
+No sign-off run has been made on any of these trials or on the finish stage's
+result, so the clock check's
 port skew and slew at TT and FF, the electrical check and sign-off's own
 slack are not measured. The flat timing, scan and target checks were not run
 on them. Port skew was read only on B's extraction. The repair stage's pin

@@ -382,10 +382,10 @@ propagated clocks, and the DRC count is the detailed router's.
    * - R35
      - llc_slice, finish stage repairing again without pin swaps, with the
        slow clock pin and late branches mended, on R33's bank
-     - finish stage, first round; not signed off
-     - -2.2
-     - -9
-     - +9.0 FF
+     - finish stage, two rounds; not signed off
+     - +2.8
+     - 0
+     - +15.0 FF
      - 0
      - 0
      -
