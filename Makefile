@@ -426,7 +426,7 @@ flat-timing:
 	  TOP_SPEF=$(TOP)/6_final_$$corner.spef BANK_SPEF=$(BANK)/6_final_$$corner.spef \
 	  CORNER=$$corner MODE=$$mode OUT=$(BUILD)/flat_timing \
 	  sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(BUILD)/flat_timing/$${mode}_$${corner}.log 2>&1 || status=1; \
-	  grep -E "^(setup|hold) |^FLAT TIMING" $(BUILD)/flat_timing/$${mode}_$${corner}.log; \
+	  grep -E "^(setup|hold|slew|load) |^FLAT TIMING" $(BUILD)/flat_timing/$${mode}_$${corner}.log; \
 	done; done; exit $$status
 
 targets:

@@ -917,6 +917,12 @@ nets, with every net named in the last route's violations, globally and then
 in detail. If violations are left, it takes the wires off their nets and
 routes again, at most four times in all.
 
+The finish stage holds every pin of the slice to the cells' 320 ps slew limit,
+the banks' input pins included. The bank's timing model carries no slew limit
+on its pins and clamps its setup table at its largest slew, so without that
+limit the slice drove some bank inputs at over 800 ps, which only flat timing
+showed.
+
 The bank's abstract (its LEF, and Liberty models at SS, TT and FF, each corner
 written in a session of its own from ``constraints/tag_bank.abstract.sdc``,
 which sets no driving cell) is written from the placed bank. Its clocks are

@@ -458,7 +458,7 @@ bad input in ``tests/cases/`` on which it must fail.
    * - flat timing
      - ``CORNER=SS MODE=func sta -no_init -no_splash -exit
        scripts/flat_timing.tcl``
-     - ``flat_timing_clocks_lost.tcl``
+     - ``flat_timing_clocks_lost.tcl``, ``flat_timing_slow_input.tcl``
    * - targets
      - ``LEVEL=tag_bank DB=FILE openroad -exit scripts/check_targets.tcl``
      - ``targets_slvt_swap.tcl`` (bank), ``targets_wide_channel.tcl`` (slice)
@@ -545,14 +545,20 @@ corners.
    * - ``OUT``
      - ``build/flat_timing``, which receives ``flat_MODE_CORNER.rpt``
 
+The session also counts the leaf pins over their Liberty slew or
+capacitance limit. Sign-off reads a bank's input pins through its model,
+which carries no slew limit, so only this count sees a slow edge that reaches
+the first cell inside a bank.
+
 The session fails when a file is missing, when a bank copy does not link to
-its netlist or any cell is a black box, when the report lacks the setup or
-hold summary, a worst path or the parasitic annotation, and when setup or hold
-slack is negative. ``PARASITICS=none`` and ``IDEAL_CLOCKS=1`` let you try the
-script on placed netlists, and the result line then says that the figures are
-not sign-off figures. Nothing is routed yet, so the script has run only on the
-placed netlists with ideal clocks, once without parasitics and once with the
-parasitics that OpenROAD estimates from placement.
+its netlist or any cell is a black box, when the report lacks the setup, hold,
+slew or load summary, a worst path or the parasitic annotation, when setup or
+hold slack is negative, and when any pin is over its slew or capacitance
+limit. ``PARASITICS=none`` and ``IDEAL_CLOCKS=1`` let you try the script on
+placed netlists, and the result line then says that the figures are not
+sign-off figures. ``flat_timing_clocks_lost.tcl`` deletes the mode's clocks,
+and ``flat_timing_slow_input.tcl`` sets a 600 ps edge on the pins behind
+``req_valid``.
 
 Targets
 -------

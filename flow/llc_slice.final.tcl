@@ -65,6 +65,9 @@ foreach corner {SS FF} {
   report_checks -path_delay min -scenes $corner -group_path_count 10 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $out/6_final_hold_$corner.rpt
 }
+
+# Count the banks' input pins against the slew limit too
+set_max_transition 320 [current_design]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/6_final_electrical.rpt
 report_design_area
 report_cell_usage -verbose -file $out/6_final_cells.rpt

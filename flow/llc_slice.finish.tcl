@@ -30,6 +30,10 @@ read_built_constraints
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
+# Hold the banks' input pins to the cells' 320 ps slew limit. Their timing models carry no limit of
+# their own, and R35's final slice had 355 of them over it, up to 875 ps at SS.
+set_max_transition 320 [current_design]
+
 # Extract, report and stop
 if {$finish_step eq "extract"} {
   step "Extracting $finish_db"

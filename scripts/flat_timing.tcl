@@ -165,6 +165,13 @@ foreach {check side} {setup max hold min} {
     $check [sta::time_sta_ui $worst] [sta::time_sta_ui $tns] $failing]
   dict set results $check [sta::time_sta_ui $worst]
 }
+
+# Count slew and capacitance misses on leaf pins, the banks' first cells included, whose slew
+# sign-off reads only through the bank's model
+set slew_misses [sta::max_slew_violation_count]
+set capacitance_misses [sta::max_capacitance_violation_count]
+puts $file [format "%-6s pins over the limit %d" slew $slew_misses]
+puts $file [format "%-6s pins over the limit %d" load $capacitance_misses]
 close $file
 
 # Append the tool's own reports
@@ -172,6 +179,7 @@ report_checks -path_delay max -group_path_count 5 -format end >> $report
 report_checks -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 1 >> $report
 report_checks -path_delay min -group_path_count 5 -format end >> $report
 report_checks -path_delay min -format full_clock_expanded -fields {fanout cap slew} -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -violators -digits 1 >> $report
 if {$parasitics ne "none"} {
   report_parasitic_annotation -report_unannotated >> $report
 }
@@ -179,7 +187,7 @@ check_setup -verbose -unconstrained_endpoints -loops -generated_clocks >> $repor
 
 # Check that every section is in the report
 set text [read [open $report]]
-set sections {"^setup +WNS +-?[0-9]" "^hold +WNS +-?[0-9]" "Startpoint:" "max_delay/setup" "min_delay/hold" "slack \\("}
+set sections {"^setup +WNS +-?[0-9]" "^hold +WNS +-?[0-9]" "^slew +pins over the limit [0-9]" "^load +pins over the limit [0-9]" "Startpoint:" "max_delay/setup" "min_delay/hold" "slack \\("}
 if {$parasitics ne "none"} {
   lappend sections "unannotated drivers"
 }
@@ -188,10 +196,10 @@ foreach section $sections {
     stop "the report $report has no section matching '$section'"
   }
 }
-puts [join [lrange [split $text "\n"] 0 5] "\n"]
+puts [join [lrange [split $text "\n"] 0 7] "\n"]
 
 # Judge the mode at this corner
-set passed [expr {[dict get $results setup] >= 0.0 && [dict get $results hold] >= 0.0}]
+set passed [expr {[dict get $results setup] >= 0.0 && [dict get $results hold] >= 0.0 && $slew_misses == 0 && $capacitance_misses == 0}]
 set caveats {}
 if {$parasitics eq "none"} {
   lappend caveats "without parasitics"
@@ -200,6 +208,7 @@ if {$ideal_clocks} {
   lappend caveats "with ideal clocks"
 }
 set caveat [expr {[llength $caveats] ? " ([join $caveats {, }], not a sign-off figure)" : ""}]
-puts [format "FLAT TIMING %s: %s at %s, setup %.1f ps, hold %.1f ps%s" \
-  [expr {$passed ? "PASS" : "FAIL"}] $mode $corner [dict get $results setup] [dict get $results hold] $caveat]
+puts [format "FLAT TIMING %s: %s at %s, setup %.1f ps, hold %.1f ps, %d slew and %d load misses%s" \
+  [expr {$passed ? "PASS" : "FAIL"}] $mode $corner [dict get $results setup] [dict get $results hold] \
+  $slew_misses $capacitance_misses $caveat]
 exit [expr {!$passed}]
