@@ -391,3 +391,14 @@ propagated clocks, and the DRC count is the detailed router's.
      - 0
      - 2,971
      - r35_slice_finish_repair.rst
+   * - R36
+     - llc_slice, finish stage holding the banks' input pins to the slew
+       limit, on R33's bank
+     - SIGNOFF PASS; flat timing passing
+     - +13.4
+     - 0
+     - +13.0 FF
+     - 0
+     - 0
+     - 3,015
+     - r36_slice_bank_input_slew.rst

@@ -7,19 +7,19 @@ llc_slice,bench_same_bank_lookups_per_kcycle,500
 llc_slice,bench_training_latency_cycles,5
 llc_slice,bench_workload_end_ns,3028.8
 llc_slice,bench_workload_start_ns,287.105
-llc_slice,cell_area_um2,2971.07
+llc_slice,cell_area_um2,3015.29
 llc_slice,core_area_um2,253117
 llc_slice,die_area_um2,255542
 llc_slice,excepted_endpoints,5157
 llc_slice,exceptions,47
-llc_slice,hold_slack_ns,0.014985
+llc_slice,hold_slack_ns,0.013024
 llc_slice,max_delays_ns,15.909
 llc_slice,period_ns,0.909
-llc_slice,power_mw,489.909
-llc_slice,setup_slack_ns,0.002787
+llc_slice,power_mw,489.938
+llc_slice,setup_slack_ns,0.013383
 llc_slice,synth_cells,12523
 llc_slice,timed_endpoints,29540
-llc_slice,wire_length_um,636700
+llc_slice,wire_length_um,639134
 tag_bank,bench_lookups_per_kcycle,1000
 tag_bank,bench_mbist_cycles,5226
 tag_bank,bench_mbist_end_ns,10324.1
