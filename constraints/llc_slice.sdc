@@ -86,8 +86,9 @@ set_output_delay {*}$main -clock_fall -max $scan_out_budget [get_ports scan_out*
 set_output_delay {*}$main -clock_fall -min 0 [get_ports scan_out*]
 
 # Bound the raw resets to one period of their clock in the mode at hand, because they are
-# asynchronous and enter through the reset synchronizers and the ready gates. The bound follows the
-# mode's period, since in shift the ready outputs carry the tester's 3,000 ps budget.
+# asynchronous and enter through the reset synchronizers, the ready gates and, for presetn, the APB
+# registers' clear. The bound follows the mode's period, since in shift the ready outputs carry the
+# tester's 3,000 ps budget.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] [get_property [get_clocks clk] period]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports presetn] [get_property [get_clocks pclk] period]

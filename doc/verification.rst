@@ -58,12 +58,20 @@ are those that the run printed on the RTL.
      - Figures it prints
    * - ``workload``
      - 1,400 lookups with random opcodes to the eight banks in turn at full
-       rate, then 700 to bank 5 alone, with link traffic throughout. Half of
-       the lookups to banks 0 and 4, and a third of those to bank 5, go to a
-       sampled set.
+       rate, then 700 to bank 0 alone, the bank that the tag bank's
+       configuration measures, with link traffic throughout. Half of the
+       first phase's lookups to banks 0 and 4, and a third of the second
+       phase's, go to a sampled set. The run fails unless the slice takes the
+       first phase at one lookup a cycle and the second at one every two
+       cycles. The second phase's window starts at its third take, because
+       its first two fill the skid buffer in consecutive cycles.
      - ``lookups_per_kcycle`` 1000, ``same_bank_lookups_per_kcycle`` 500;
        ``workload_start_ns`` 287.1 and ``workload_end_ns`` 3028.8, the
-       window of the lookups
+       window of the lookups; ``distinct_start_ns`` 288.0 and
+       ``distinct_end_ns`` 1561.1, the first phase's first and last take
+       (1,400 takes in 1,399 cycles); ``same_bank_start_ns`` 1563.8 and
+       ``same_bank_end_ns`` 2832.4, the second phase's window (698 takes in
+       1,394 cycles)
    * - ``mbist``
      - IDCODE, BYPASS, scans that pause in Pause-IR and Pause-DR, an unused
        instruction; an instruction scan from Capture-IR through Exit1-IR to
@@ -109,18 +117,26 @@ are those that the run printed on the RTL.
    * - ``reset_main``
      - ``rst_n`` alone in mid-traffic, with STATUS read and a snapshot
        requested during the reset; a request held through the reset; first
-       insertions after the reset; ``rst_n`` during MBIST; ``rst_n`` with
+       insertions after the reset; ``rst_n`` low for exactly 2 cycles on an
+       idle slice, with a READ_SHARED offered from the second of them, where
+       ``req_ready`` must stay 0 from the cycle ``rst_n`` falls until the
+       clear sweep has ended, and the read must be taken then and allocate;
+       ``rst_n`` during MBIST; ``rst_n`` with
        ``scan_mode`` high and a result waiting, where the bypassed
        synchronizers must let ``rsp_valid`` fall at the first edge that
        samples ``rst_n`` low.
      - ``rsp_valid`` low 3 cycles after ``rst_n``, 1 in scan mode; STATUS not
-       ready after 6 ``pclk`` cycles; ``req_ready`` 263 cycles after the
+       ready after 6 ``pclk`` cycles; ``req_ready`` 263 cycles after each
        release, 261 in scan mode
    * - ``reset_apb``
      - The register map, unmapped addresses, writes to read-only registers,
-       INJECT without ARM; ``presetn`` alone in mid-traffic with an injection
-       and a snapshot pending; the first transfer after ``presetn`` rises; the
-       abandoned injection lands on the first write or never.
+       INJECT without ARM; ``presetn`` low for 1 and then 2 ``pclk`` cycles
+       with 0x0000_045D in INJECT, and a read of INJECT whose setup phase is
+       sampled at the first edge that sees ``presetn`` high, which must
+       complete with no wait state and read 0; ``presetn`` alone in
+       mid-traffic with an injection and a snapshot pending; the first
+       transfer after ``presetn`` rises; the abandoned injection lands on the
+       first write or never.
      - none
    * - ``reset_tap``
      - Test-Logic-Reset by TMS; ``trst_n`` alone in mid-traffic and the first
@@ -311,8 +327,8 @@ below come from these commands on the final bench.
      - 27 of 30
      - 17 of 20
    * - ``llc_slice``
-     - 99.4% (893 of 898)
-     - 99.5% (421 of 423)
+     - 99.4% (900 of 905)
+     - 99.5% (423 of 425)
      - 29 of 30
      - 16 of 20
 
@@ -342,7 +358,7 @@ paths from Capture to Exit1 and the bypass of the reset synchronizers in scan
 mode were never taken, and the ``mbist`` and ``reset_main`` runs now take
 them.
 
-No run reaches this code, and no run can:
+No run reaches this code:
 
 .. list-table::
    :header-rows: 1
@@ -352,8 +368,8 @@ No run reaches this code, and no run can:
      - Reason
    * - ``tag_lookup.sv``, lines 119 to 121
      - A state bit is corrected only for a syndrome equal to the column of a
-       state bit, which only an injection mask of three bits makes. The
-       interface specification leaves such masks undefined.
+       state bit, which only an injection mask of three bits makes, and no
+       run injects such a mask.
    * - ``llc_mbist_controller.sv``, lines 200 and 201
      - The default arm of the state machine, which holds only its six
        defined codes.
@@ -387,7 +403,7 @@ slice in a run that the specification defines:
      - The predictor sweep active for all 256 rows instead of 128. It writes
        the same counters again.
 
-The slice's survivors are of the same kinds: a state-bit correction (0), the
+The slice's survivors are of the same kinds: a state-bit correction (1), the
 March background (96), the reset clear of one occupancy position (97) and
 the tag write buffer's reset, which the sweep's clear makes one cycle later
 (100). One is a gap of the bench. Mutant 93 clears occupancy position ``i``
@@ -712,6 +728,11 @@ What is not verified yet
   buffered history row, which no decision that rests on one full position
   reaches.
 * The MBIST controller's default state, which no run reaches.
+* An injection mask equal to a state bit's column, which the interface
+  specification decodes as that way's syndrome. No run injects one.
+* The clear of the snapshot request and of INJECT's arm on the ``presetn``
+  pin after a reset of 1 or 2 cycles. The ``reset_apb`` run checks that clear
+  only on INJECT's bank and mask, with nothing pending.
 * Two lines of one sampled set that share a row and a tag hash (see Reference
   model). No run checks that the RTL treats them as one line.
 * The tag bank on its own. It is verified only as an instance in the slice.

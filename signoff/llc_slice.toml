@@ -3,12 +3,12 @@ include = ["signoff/llc_slice.limits.toml", "signoff/llc_slice.bumps.toml"]
 design = "design.json"
 patience = 8
 
-# Power and IR drop on the heavier workload, MBIST on every macro from the start bit to done, which
-# draws more than full-rate lookups over their own window at both levels
+# Power and IR drop on the heavier workload, MBIST on every macro from the start bit to done. Set
+# the variables with -D to measure the other workload, full-rate lookups.
 [power]
-workload = "test=mbist"
-from_ns = "mbist_start_ns"
-to_ns = "mbist_end_ns"
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 [files]
 synth = "build/llc_slice/1_synth.v"
@@ -126,6 +126,15 @@ to = ["u_main_reset.stages*"]
 modes = ["func", "mbist"]
 reason = "rst_n enters only the main reset synchronizer, whose second stage resets the clk registers synchronously"
 
+# presetn also clears the APB registers on the pin, so that a read in the first cycle after a
+# reset of any length returns their reset values (interface specification, section Resets)
+[[crossing]]
+scheme = "other"
+from = ["presetn"]
+to = ["snapshot_request_reg", "snapshot_clear_reg", "inject_request_reg", "inject_bank*", "inject_mask*"]
+modes = ["func", "mbist"]
+reason = "the pin clears these registers at every pclk edge that samples it low; they are 0 on both sides of the release, since no transfer runs while presetn is low, so the release cannot upset them, and an assertion near an edge can leave them unsettled for one cycle at most before the next edge clears them; they reach clk only through the two-flop request synchronizers and the request's qualification"
+
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
@@ -168,3 +177,8 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func", "capture", "mbist"]
 input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
+
+[vars]
+power_run = "test=mbist"
+power_from = "mbist_start_ns"
+power_to = "mbist_end_ns"

@@ -3,12 +3,12 @@ include = "signoff/tag_bank.limits.toml"
 design = "designs/tag_bank.json"
 patience = 4
 
-# Power and IR drop on the heavier workload, MBIST on every macro from the start bit to done, which
-# draws more than full-rate lookups over their own window at both levels
+# Power and IR drop on the heavier workload, MBIST on every macro from the start bit to done. Set
+# the variables with -D to measure the other workload, full-rate lookups.
 [power]
-workload = "test=mbist"
-from_ns = "mbist_start_ns"
-to_ns = "mbist_end_ns"
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 [files]
 synth = "build/tag_bank/1_synth.v"
@@ -85,3 +85,8 @@ output_pct = [0.0, 30.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+[vars]
+power_run = "test=mbist"
+power_from = "mbist_start_ns"
+power_to = "mbist_end_ns"

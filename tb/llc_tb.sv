@@ -95,6 +95,7 @@ module llc_tb;
   typedef struct {
     request_t request;
     longint   accept;
+    realtime  accept_time;
     bit       cleared;
   } flight_t;
 
@@ -109,6 +110,7 @@ module llc_tb;
 
   typedef struct {
     longint                 accept;
+    realtime                accept_time;
     longint                 result;
     logic                   hit;
     logic [WAY_BITS-1:0]    way;
@@ -256,6 +258,7 @@ module llc_tb;
   string   test_name = "workload";
   int      errors = 0;
   longint  cycle = 0;
+  realtime edge_time = 0;
   bit      clocks_running = 1'b0;
   bit      monitor_on = 1'b0;
 
@@ -411,6 +414,7 @@ module llc_tb;
     flight_t entry;
     entry.request = presented;
     entry.accept = cycle;
+    entry.accept_time = edge_time;
     entry.cleared = 1'b0;
     if (mbist_fence && cycle > mbist_fence_cycle) begin
       entry.cleared = 1'b1;
@@ -463,6 +467,7 @@ module llc_tb;
     {observation.hit, observation.way, observation.state, observation.victim_valid, observation.victim_way,
      observation.victim_tag, observation.victim_state, observation.error} = result_bits;
     observation.accept = entry.accept;
+    observation.accept_time = entry.accept_time;
     observation.result = cycle;
     if (entry.request.mark != 0) begin
       marked[entry.request.mark] = observation;
@@ -501,6 +506,7 @@ module llc_tb;
     forever begin
       @(posedge clk);
       cycle++;
+      edge_time = $realtime;
       #(DRIVE_DELAY);
 
       // Handshakes of the edge just passed
@@ -1106,16 +1112,64 @@ module llc_tb;
     end
   endtask
 
-  // Workload: full rate to distinct banks, then to one bank, with link traffic
+  // Check that a phase's takes after the first lead came exactly gap cycles apart, and give their window in ns
+  task automatic check_window(input string name, input int marks [$], input int lead, input int gap,
+                              output realtime start_time, output realtime end_time);
+    observation_t first;
+    observation_t previous;
+    observation_t seen;
+    longint length;
+    int takes = marks.size() - lead;
+    int uneven = 0;
+
+    start_time = 0;
+    end_time = 0;
+    if (!marked_result(marks[lead], {name, " window, first take"}, first)) begin
+      return;
+    end
+    previous = first;
+    for (int i = lead + 1; i < marks.size(); i++) begin
+      if (!marked_result(marks[i], {name, " window"}, seen)) begin
+        return;
+      end
+      if (seen.accept - previous.accept != gap) begin
+        uneven++;
+        if (uneven <= 4) begin
+          fail($sformatf("%s window: take %0d came %0d cycles after the one before, expected %0d", name, i,
+                         seen.accept - previous.accept, gap));
+        end
+      end
+      previous = seen;
+    end
+
+    // Compare the takes with the window's length
+    length = seen.accept - first.accept;
+    $display("%s window: %0d takes in %0d cycles from edge %0d to %0d, one every %0d expected", name, takes, length,
+             first.accept, seen.accept, gap);
+    if (length != longint'(takes - 1) * gap) begin
+      fail($sformatf("%s window: %0d takes in %0d cycles, not at full rate", name, takes, length));
+    end
+    start_time = first.accept_time;
+    end_time = seen.accept_time;
+  endtask
+
+  // Workload: full rate to distinct banks, then to bank 0 alone, with link traffic
   task automatic test_workload();
     longint base;
     longint distinct_rate = 0;
     longint same_rate = 0;
     int set;
+    int mark;
     logic [TAG_WIDTH-1:0] tag;
     int phase_one = 1400;
     int phase_two = 700;
+    int distinct_marks [$];
+    int same_bank_marks [$];
     realtime start_time = $realtime;
+    realtime distinct_start;
+    realtime distinct_end;
+    realtime same_bank_start;
+    realtime same_bank_end;
 
     $display("workload: %0d lookups to distinct banks at full rate", phase_one);
     base = accepted_count;
@@ -1128,9 +1182,13 @@ module llc_tb;
         set = $urandom_range(3, 1);
         tag = TAG_BACKGROUND + TAG_WIDTH'($urandom_range(13));
       end
-      send(bank, set, tag, PC_WORKLOAD + PC_WIDTH'($urandom_range(7)), random_opcode());
+      mark = new_mark();
+      distinct_marks.push_back(mark);
+      send(bank, set, tag, PC_WORKLOAD + PC_WIDTH'($urandom_range(7)), random_opcode(), 1, mark);
     end
-    $display("workload: %0d lookups to bank 5", phase_two);
+
+    // Load bank 0, whose instance the bank-level power analysis measures
+    $display("workload: %0d lookups to bank 0", phase_two);
     for (int i = 0; i < phase_two; i++) begin
       if ($urandom_range(2) == 0) begin
         set = SET_SAMPLED_1;
@@ -1139,7 +1197,9 @@ module llc_tb;
         set = $urandom_range(6, 4);
         tag = TAG_BACKGROUND + TAG_WIDTH'($urandom_range(13));
       end
-      send(5, set, tag, PC_WORKLOAD + PC_WIDTH'($urandom_range(7)), random_opcode());
+      mark = new_mark();
+      same_bank_marks.push_back(mark);
+      send(0, set, tag, PC_WORKLOAD + PC_WIDTH'($urandom_range(7)), random_opcode(), 1, mark);
     end
 
     // Measure both rates over 1000 cycles
@@ -1155,6 +1215,15 @@ module llc_tb;
     // Print the lookups' window for the power analysis
     $display("FIGURE workload_start_ns %0.3f", start_time);
     $display("FIGURE workload_end_ns %0.3f", $realtime);
+
+    // Print each phase's window at full rate, from a take to the phase's last. The same-bank window starts at
+    // the third take, because the first two fill the skid buffer in consecutive cycles.
+    check_window("distinct", distinct_marks, 0, 1, distinct_start, distinct_end);
+    check_window("same_bank", same_bank_marks, 2, 2, same_bank_start, same_bank_end);
+    $display("FIGURE distinct_start_ns %0.3f", distinct_start);
+    $display("FIGURE distinct_end_ns %0.3f", distinct_end);
+    $display("FIGURE same_bank_start_ns %0.3f", same_bank_start);
+    $display("FIGURE same_bank_end_ns %0.3f", same_bank_end);
   endtask
 
   // MBIST through the TAP, started in mid-traffic
@@ -1973,6 +2042,74 @@ module llc_tb;
     check_counts("after clear");
   endtask
 
+  // Check req_ready in a cycle of the shortest main reset, at the sample point
+  function automatic void expect_not_ready(input longint reset_cycle, input string where);
+    if (req_ready !== 1'b0) begin
+      fail($sformatf("shortest main reset: req_ready %b in cycle c+%0d, %s", req_ready, cycle - reset_cycle, where));
+    end
+  endfunction
+
+  // Hold rst_n low for exactly 2 cycles on an idle slice, from cycle c, and offer a read from cycle c+1 on. The
+  // read must wait for the clear sweep, and then get its result.
+  task automatic reset_shortest();
+    int mark = new_mark();
+    int probe_mark = new_mark();
+    logic [TAG_WIDTH-1:0] tag = new_tag();
+    longint reset_cycle;
+    int waited = 0;
+
+    // Check req_ready high in cycle c-1
+    wait_idle();
+    @(posedge clk);
+    #(DRIVE_DELAY + SAMPLE_DELAY);
+    if (req_ready !== 1'b1) begin
+      fail("shortest main reset: req_ready low on the idle slice before the reset");
+    end
+
+    // Assert rst_n in cycle c, offer the read from cycle c+1 and release rst_n in cycle c+2
+    drive_main_reset(1'b0);
+    reset_cycle = cycle;
+    #(DRIVE_DELAY);
+    send(2, 5, tag, PC_NEUTRAL, OP_READ_SHARED, 1, mark);
+    #(SAMPLE_DELAY - DRIVE_DELAY / 2);
+    expect_not_ready(reset_cycle, "in which rst_n falls");
+    @(posedge clk);
+    #(DRIVE_DELAY + SAMPLE_DELAY);
+    if (req_valid !== 1'b1) begin
+      fail("shortest main reset: the read is not offered in cycle c+1");
+    end
+    expect_not_ready(reset_cycle, "with rst_n low");
+    drive_main_reset(1'b1);
+    #(DRIVE_DELAY / 2 + SAMPLE_DELAY);
+    expect_not_ready(reset_cycle, "in which rst_n rises");
+
+    // Expect the read taken at the first edge after the clear sweep, and its result
+    wait_main_ready("rst_n held 2 cycles");
+    wait_cycles(2);
+    if (!first_accept_seen || first_accept_cycle != ready_rise_cycle) begin
+      fail($sformatf("shortest main reset: read offered through the reset taken in cycle %0d, req_ready rose in %0d",
+                     first_accept_seen ? first_accept_cycle : 0, ready_rise_cycle));
+    end
+    while (!marked.exists(mark) && waited < 4 * u_reference.latency) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!marked.exists(mark)) begin
+      fail("shortest main reset: the read taken after the reset got no result");
+
+      // Forget the lost read, so that the run goes on
+      flight.delete();
+      return;
+    end
+    expect_line(mark, "read after the shortest main reset", 1'b0, 0, STATE_I);
+    expect_victim(mark, "read after the shortest main reset", 1'b0, 0, '0, STATE_I);
+    send(2, 5, tag, PC_NEUTRAL, OP_PROBE, 1, probe_mark);
+    wait_idle();
+    expect_line(probe_mark, "probe of the read after the shortest main reset", 1'b1, 0, STATE_S);
+    $display("shortest main reset: read taken %0d cycles after rst_n rose, allocated in way 0",
+             first_accept_cycle - main_reset_release_cycle);
+  endtask
+
   // Main reset alone in mid-traffic and mid-MBIST
   task automatic test_reset_main();
     logic [31:0] value;
@@ -2031,6 +2168,10 @@ module llc_tb;
     check_aging(6, 30, "aging after rst_n");
     check_counts("after the main reset");
 
+    $display("reset_main: rst_n held 2 cycles, with a read offered from the second");
+    reset_shortest();
+    check_counts("after the shortest main reset");
+
     $display("reset_main: rst_n during MBIST");
     u_jtag.idle();
     background_on = 1'b1;
@@ -2087,6 +2228,30 @@ module llc_tb;
     check_counts("after rst_n in scan mode");
   endtask
 
+  // Write INJECT, hold presetn low for the given number of pclk cycles, and read INJECT in the first cycle after.
+  // The read's setup phase is sampled at the first edge that sees presetn high.
+  task automatic reset_apb_short(input int cycles);
+    logic [31:0] value;
+    bit error;
+    bit completed;
+    string where = $sformatf("read of INJECT after presetn held %0d pclk cycles", cycles);
+
+    apb_write(REG_INJECT, 32'h0000_045D);
+    apb_expect(REG_INJECT, 32'h0000_045D, 32'hFFFF_FFFF, "INJECT written before a short presetn");
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (cycles) @(negedge pclk);
+    presetn = 1'b1;
+
+    // Allow no wait state
+    u_apb.transfer(1'b0, REG_INJECT, '0, value, error, completed, 1, 1'b1);
+    if (!completed || error || value !== 32'h0) begin
+      fail($sformatf("%s: completed %0d pslverr %0d data %h, expected 1, 0 and 0", where, completed, error, value));
+    end else begin
+      $display("%s: no wait state, data %h", where, value);
+    end
+  endtask
+
   // APB reset alone in mid-traffic, and the register map
   task automatic test_reset_apb();
     logic [31:0] value;
@@ -2126,6 +2291,11 @@ module llc_tb;
     send(3, 4, new_tag(), PC_NEUTRAL, OP_READ_UNIQUE);
     send(3, 4, TAG_FRESH + TAG_WIDTH'(fresh_tag), PC_NEUTRAL, OP_PROBE);
     wait_idle();
+
+    $display("reset_apb: presetn held 1 and 2 pclk cycles, with a read of INJECT in the first cycle after");
+    reset_apb_short(1);
+    reset_apb_short(2);
+    apb_expect(REG_STATUS, STATUS_READY, STATUS_ALL, "STATUS after the short presetn");
 
     $display("reset_apb: presetn alone in mid-traffic, injection and snapshot pending");
     rsp_ready_percent = 80;

@@ -4,6 +4,7 @@ module llc_apb_registers
   import llc_pkg::*;
 (
   input  logic                   pclk,
+  input  logic                   presetn,
   input  logic                   rst_n,
 
   // APB
@@ -114,10 +115,14 @@ module llc_apb_registers
   assign snapshot_write = write_strobe && address_q == ADDRESS_CONTROL && write_low[0] && !snapshot_busy;
   assign inject_write = write_strobe && address_q == ADDRESS_INJECT && !inject_pending;
 
-  // Let a write win over the reset, so that an access in the first cycle after presetn rises
-  // completes while the reset synchronizer still holds the reset
+  // Clear on the pin first, so that a read in the first cycle after presetn rises sees the reset
+  // values. Then let a write win over the synchronized reset, so that a write in that cycle
+  // completes while the reset synchronizer still holds the reset.
   always_ff @(posedge pclk) begin
-    if (snapshot_write) begin
+    if (!presetn) begin
+      snapshot_request <= 1'b0;
+      snapshot_clear <= 1'b0;
+    end else if (snapshot_write) begin
       snapshot_request <= 1'b1;
       snapshot_clear <= write_low[1];
     end else if (!rst_n) begin
@@ -129,7 +134,11 @@ module llc_apb_registers
   end
 
   always_ff @(posedge pclk) begin
-    if (inject_write) begin
+    if (!presetn) begin
+      inject_request <= 1'b0;
+      inject_bank <= '0;
+      inject_mask <= '0;
+    end else if (inject_write) begin
       inject_request <= write_arm;
       inject_bank <= write_bank;
       inject_mask <= write_low;

@@ -161,8 +161,12 @@ module llc_slice
     .rst_sync_n (apb_rst_n)
   );
 
-  // Force the ready outputs low with the raw reset, so that no transfer completes in a reset cycle
-  assign req_ready = ingress_ready && rst_n;
+  // Hold req_ready low from the pin's fall until the synchronized reset has cleared the ingress.
+  // The ready register clears two edges after the first edge that samples rst_n low, which is
+  // after the pin has risen again when the reset lasts 2 cycles.
+  assign req_ready = ingress_ready && rst_n && main_rst_n;
+
+  // Hold apb_pready low with the pin alone, since the APB registers also clear on the pin
   assign apb_pready = apb_ready && presetn;
 
   // Ingress
@@ -288,6 +292,7 @@ module llc_slice
   // APB registers
   llc_apb_registers u_apb_registers (
     .pclk             (pclk),
+    .presetn          (presetn),
     .rst_n            (apb_rst_n),
     .apb_psel         (apb_psel),
     .apb_penable      (apb_penable),
