@@ -157,6 +157,10 @@ Review of the plan
      - A handshake in the cycle a reset was asserted completed on a
        registered ``req_ready`` or ``apb_pready`` and was then lost.
      - Both ready outputs are forced low by their raw reset pin.
+       ``req_ready`` is also forced low by the synchronized main reset, and
+       the APB registers also clear on the raw ``presetn``, so that after a
+       short reset no request is taken in reset and the first APB read
+       returns the reset values.
      - ``+test=reset_main``, ``+test=reset_apb`` and ``+test=reset_tap``: each
        reset alone in mid-traffic, with ``req_ready`` checked low in every
        cycle of a main reset and no APB transfer completing while

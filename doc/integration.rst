@@ -169,7 +169,8 @@ full behaviour. What matters at the chip:
        cycles after release
    * - ``presetn``
      - ``pclk``: the APB registers
-     - two flops on ``pclk``; bypassed while ``scan_mode`` is 1
+     - two flops on ``pclk``, bypassed while ``scan_mode`` is 1, and the pin
+       clears the APB registers as well
      - at any time; ``apb_pready`` falls at once
      - the first transfer whose setup phase is sampled with ``presetn`` high
        completes without a wait state
@@ -183,7 +184,8 @@ The mesh link's two register stages have no reset and keep passing flits with
 their two-cycle latency through every reset, so the link never needs the
 slice's reset to be released. Release the resets synchronously to their own
 clock where you can. The slice tolerates an asynchronous release, since the
-two resets that drive registers pass through synchronizers and the TAP's
+two resets that drive registers pass through synchronizers, the registers that
+``presetn`` also clears hold 0 on both sides of its release, and the TAP's
 clear is asynchronous by design.
 
 Power

@@ -238,8 +238,11 @@ the south edge.
      - chain outputs
 
 Every input goes into a register after at most a little logic, and every
-output comes from a register, except ``req_ready`` and ``apb_pready``, which
-are a register ANDed with the raw reset pin. In ``shift``, ``clk`` and ``pclk``
+output comes from a register, with two exceptions. ``req_ready`` is the
+ingress's ready register ANDed with the raw ``rst_n`` pin and with the output
+of the main reset synchronizer. ``apb_pready`` is a register ANDed with the
+raw ``presetn`` pin, which also clears the APB registers directly (see APB
+reset alone). In ``shift``, ``clk`` and ``pclk``
 are pulsed from one edge. Each ``scan_in`` is timed against the clock of the
 first register of its chain, with 30% of that clock's period. Each
 ``scan_out`` comes from a bank's negative-level lockup latch, so in ``shift``
@@ -284,10 +287,12 @@ them. A main reset is the only exception (see Resets).
 
 A result is transferred at a rising edge of ``clk`` at which ``rsp_valid`` and
 ``rsp_ready`` are both 1. While ``rsp_valid`` is 1 and ``rsp_ready`` is 0,
-``rsp_valid`` and every ``rsp_`` output hold their values. ``rsp_valid`` does
-not depend on ``rsp_ready`` in the same cycle, and ``rsp_ready`` may change in
-any cycle. While ``rsp_valid`` is 0 the other ``rsp_`` outputs carry no
-meaning.
+``rsp_valid`` and every ``rsp_`` output hold their values. A result is offered
+on ``rsp_valid`` as soon as it reaches the output register, whatever
+``rsp_ready`` does, and ``rsp_valid`` does not depend on ``rsp_ready`` in the
+same cycle. The data-array block may therefore wait for ``rsp_valid`` before
+it raises ``rsp_ready``, and ``rsp_ready`` may change in any cycle. While
+``rsp_valid`` is 0 the other ``rsp_`` outputs carry no meaning.
 
 With ``rsp_ready`` high and no earlier result waiting, a request taken at
 rising edge ``n`` has ``rsp_valid`` at 1 from edge ``n + 8``, so its result is
@@ -653,9 +658,14 @@ state XORs the mask into that way's check bits. These writes qualify:
 Hits that leave the state as it is, misses that allocate nothing, error
 write-backs, the clear sweep and MBIST never take the injection. One arm gives
 one injection. After it is applied, INJECT bit 31 and STATUS bit 2 read 0 once
-the handshake with the main domain has ended (see Injection). A mask with one bit set gives a corrected error in that way
-at the next access to the set, and a mask with two bits set makes that way
-bad. Other masks are undefined.
+the handshake with the main domain has ended (see Injection).
+
+At the next access to the set, the mask is decoded as that way's syndrome by
+the rules of Errors. A mask with one bit set is a check bit's column and gives
+a corrected error in that way, and a mask with two bits set makes that way
+bad. A mask equal to a data bit's column flips that data bit as a correction,
+and the way is bad if its state code is then 5 to 7. Any other nonzero mask
+makes the way bad.
 
 Where requests meet
 ===================
@@ -739,19 +749,20 @@ results. The slice waits until no request or training update is in flight,
 runs the test, and then clears every bank (see Clear sweep). ``req_ready``
 rises again when every bank is ready. The timing is in Running MBIST. A
 request after MBIST finds every line invalid, every age 7, every counter 4 and
-the sampler empty, as after a main reset. The link keeps passing flits
+the sampler empty, as after a main reset. The test leaves the five event
+counters and the snapshot registers as they are. The link keeps passing flits
 throughout.
 
 APB read of main-domain status during a main reset
 --------------------------------------------------
 
 APB keeps answering during a main reset. STATUS bits 0 (main domain ready)
-and 3 (MBIST running) come from ``clk`` registers that clear at the third
-rising edge of ``clk`` that samples ``rst_n`` low, through a two-flop
-synchronizer in ``pclk``. A read whose setup phase ends 4 ``pclk`` cycles or
-more after ``rst_n`` is asserted therefore returns both bits as 0. The
-testbench run ``+test=reset_main``, which polls STATUS, first read bit 0 as 0
-6 ``pclk`` cycles after it asserted ``rst_n``. Bit 0 reads 1 again at most 4
+and 3 (MBIST running) come from ``clk`` registers that clear at the second
+rising edge of ``clk`` after the first one that samples ``rst_n`` low, through
+a two-flop synchronizer in ``pclk``. A read whose setup phase ends 4 ``pclk``
+cycles or more after ``rst_n`` is asserted therefore returns both bits as 0.
+The testbench run ``+test=reset_main``, which polls STATUS, first read bit 0
+as 0 6 ``pclk`` cycles after it asserted ``rst_n``. Bit 0 reads 1 again at most 4
 ``pclk`` cycles after ``req_ready`` has risen at the end of the clear sweep. A
 snapshot requested before or during the reset stays pending (STATUS bit 1
 reads 1) until the main domain is out of reset, and then completes with zero
@@ -809,7 +820,8 @@ an error.
      - STATUS
      - RO
      - [0] main domain ready: out of reset, every bank ready, no MBIST.
-       [1] snapshot busy. [2] injection pending. [3] MBIST running.
+       [1] snapshot busy. [2] injection pending. [3] MBIST running. [31:4]
+       read 0.
    * - 0x010
      - CORRECTED
      - RO
@@ -877,11 +889,18 @@ after the test's clear sweep.
 TAP and MBIST
 =============
 
-The TAP follows IEEE 1149.1. The instruction register is 4 bits and captures
-4'b0001. Registers shift least significant bit first, from ``tdi`` to ``tdo``.
-``tdo`` comes from a flop on the falling edge of ``tck`` and carries meaning
-only in Shift-IR and Shift-DR. Test-Logic-Reset is reached by ``trst_n`` low or
-by five ``tck`` cycles with ``tms`` high, and loads IDCODE.
+The TAP follows the IEEE 1149.1 rules for the TAP controller, the
+instruction register and the BYPASS and IDCODE instructions. It has no
+boundary-scan register and no SAMPLE, PRELOAD or EXTEST instruction, which the
+standard makes mandatory, and every code missing from the table below selects
+BYPASS. The manufacturer field of the IDCODE, 11'h000, is no JEP106 code, and
+``tdo`` has no high-impedance state.
+
+The instruction register is 4 bits and captures 4'b0001. Registers shift
+least significant bit first, from ``tdi`` to ``tdo``. ``tdo`` comes from a
+flop on the falling edge of ``tck``, carries meaning only in Shift-IR and
+Shift-DR, and is 0 in every other state. Test-Logic-Reset is reached by
+``trst_n`` low or by five ``tck`` cycles with ``tms`` high, and loads IDCODE.
 
 .. list-table::
    :header-rows: 1
@@ -954,16 +973,19 @@ then works through these steps, in ``clk`` cycles:
      - Done is set and the 56 fail bits are captured 8 cycles after the last
        operation enters the first of the two register stages to the banks.
    * - clear sweep
-     - 263
-     - ``mbist_enable`` falls, every bank runs its clear sweep, and traffic
-       resumes 263 cycles after done (8 cycles for the banks to see the fall,
-       then the sweep).
+     - 264
+     - ``mbist_enable`` falls at the banks' ports 2 cycles after done, every
+       bank runs its clear sweep and has ``sts_ready`` at 1 from 260 cycles
+       after done, and ``req_ready`` is 1 again from the 264th rising edge
+       after the one that sets done.
 
 With the slice quiet, done follows 5,138 cycles after the controller leaves
-idle (the fence overlaps the drain). The drain lasts longer under traffic. The
-testbench run ``+test=mbist``, which starts the test in mid-traffic with
-``rsp_ready`` taking 80% of the results, measured 5,226 ``clk`` cycles from the
-Update-DR that writes the start bit to the first Capture-DR that reads done.
+idle (the fence overlaps the drain), and ``req_ready`` is 0 for 5,400 cycles,
+from the second edge after the controller leaves idle. The drain lasts longer
+under traffic. The testbench run ``+test=mbist``, which starts the test in
+mid-traffic with ``rsp_ready`` taking 80% of the results, measured 5,226
+``clk`` cycles from the Update-DR that writes the start bit to the first
+Capture-DR that reads done.
 
 A rising edge of the start bit that is seen during a main reset, or while a
 test and its clear sweep run, does not start a test. A rising edge seen during
@@ -983,15 +1005,19 @@ low. A reset of one domain leaves the other two running.
 Main reset alone
 ----------------
 
-Hold ``rst_n`` low for at least 2 ``clk`` cycles, so that it passes the reset
-synchronizer. A main reset alone does the following.
+Hold ``rst_n`` low for at least 2 ``clk`` cycles, so that the output of the
+main reset synchronizer is low by the time the pin rises. A main reset alone
+does the following.
 
 * ``req_ready`` falls in the cycle ``rst_n`` is asserted, through the AND with
-  the pin.
-* Every other ``clk`` output, ``rsp_valid`` among them, falls at the third
-  rising edge of ``clk`` that samples ``rst_n`` low. A result taken before
-  then is complete and correct. The testbench run ``+test=reset_main`` printed
-  ``rsp_valid`` low 3 cycles after it asserted ``rst_n``.
+  the pin. The AND with the synchronized reset keeps it low after the pin has
+  risen until the ingress's ready register has cleared, and that register
+  stays clear until the clear sweep has ended.
+* Every other ``clk`` output, ``rsp_valid`` among them, falls at the second
+  rising edge of ``clk`` after the first one that samples ``rst_n`` low. A
+  result taken before then is complete and correct. The testbench run
+  ``+test=reset_main`` printed ``rsp_valid`` low 3 cycles after it asserted
+  ``rst_n``.
 * Everything in ``clk`` clears. Requests taken and not yet answered, results
   not yet taken, training decisions in the queues and the broadcast register
   are lost. The counters restart from zero and the snapshot registers read 0.
@@ -1015,17 +1041,30 @@ synchronizer. A main reset alone does the following.
 APB reset alone
 ---------------
 
+``presetn`` has no minimum length. An APB reset alone does the following.
+
 * ``apb_pready`` falls in the cycle ``presetn`` is asserted, through the AND
-  with the pin, and the APB registers return to their reset values. INJECT
-  reads 0. STATUS bits 1 and 2 read 0 once an acknowledge that was already on
-  its way has fallen, in any read whose setup phase ends 7 ``pclk`` cycles or
-  more after ``presetn`` was asserted.
-* A pending snapshot or injection is withdrawn. If the ``clk`` side had
-  already acted on it, the copy or the injected error stays, and the
-  injection is not reported.
+  with the pin.
+* The APB registers (the snapshot request and CLEAR, and INJECT's arm, bank
+  and mask) clear at every ``pclk`` rising edge that samples ``presetn`` low,
+  ahead of any write. The synchronized APB reset clears them again after the
+  pin has risen, and a write wins over that clear. INJECT bits [30:0] read 0
+  until the next write to INJECT.
+* A pending snapshot or injection is withdrawn. If the ``clk`` side acts on it
+  before the withdrawal reaches it, the copy (with the restart of the counters
+  when CLEAR was written) or the injected error stays, and the injection is
+  not reported.
+* An acknowledge that is already on its way when ``presetn`` cuts its
+  handshake off falls on its own. Until it has fallen, STATUS bit 1
+  (snapshot) or STATUS bit 2 and INJECT bit 31 (injection) read 1, and a
+  SNAPSHOT or INJECT write is ignored, as while a snapshot or injection is
+  pending. It has fallen for any transfer whose setup phase ends 7 ``pclk``
+  cycles or more after ``presetn`` was asserted.
 * A write whose access phase is cut off by ``presetn`` gets no ``apb_pready``
   and has no defined effect.
-* Traffic, the counters in ``clk``, the link, the TAP and MBIST carry on.
+* Apart from the copy of a withdrawn snapshot, the counters and the snapshot
+  registers, which are held in ``clk``, keep their values. Traffic, the link,
+  the TAP and MBIST carry on.
 
 TAP reset alone
 ---------------
@@ -1044,8 +1083,11 @@ The first cycle after a reset
 A request offered in the first cycle after ``rst_n`` rises is not taken: it is
 taken once ``req_ready`` is high. An APB transfer whose setup phase is sampled
 at the first ``pclk`` edge that sees ``presetn`` high completes normally, with
-no wait state. The TAP follows ``tms`` from the first ``tck`` rising edge after
-``trst_n`` rises.
+no wait state, whatever the length of the reset. A read in it finds the APB
+registers at their reset values, and a write in it takes effect, with the
+exceptions that APB reset alone gives for a handshake that the reset cut off.
+The TAP follows ``tms`` from the first ``tck`` rising edge after ``trst_n``
+rises.
 
 Clear sweep
 -----------

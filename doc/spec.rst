@@ -122,8 +122,14 @@ and ``trst_n`` for ``tck``. ``rst_n`` and ``presetn`` pass through a two-flop
 reset synchronizer in their own domain, and every register behind them resets
 synchronously, because no ASAP7 scan flop has an asynchronous reset. In
 ``scan_mode`` the synchronizers are bypassed so that the tester controls the
-resets. ``req_ready`` and ``apb_pready`` are ANDed with their raw reset pin, so
-that no transfer completes in a cycle in which its reset is asserted.
+resets. ``req_ready`` is the ingress's ready register ANDed with the raw
+``rst_n`` pin and with the output of the main reset synchronizer, so it is low
+from the cycle ``rst_n`` is asserted until the clear sweep after the reset has
+ended, also after a reset of only 2 cycles, which ends before the ready
+register has cleared. ``apb_pready`` is a register ANDed with the raw
+``presetn`` pin. The APB registers clear on the raw pin as well as on the
+synchronized reset, so a read in the first cycle after ``presetn`` rises finds
+their reset values whatever the length of the reset.
 
 The TAP controller, its instruction register and the MBIST control register
 are non-scan flops with an asynchronous clear from ``trst_n``, as IEEE 1149.1
@@ -173,18 +179,26 @@ configuration lists each of them as a crossing.
      - port to ``clk`` or ``pclk``
      - a two-flop reset synchronizer. In ``scan_mode`` it is bypassed, and the
        tester holds the reset steady while it pulses the clocks.
+   * - ``presetn`` into the APB registers' clear
+     - port to ``pclk``
+     - every edge that samples the pin low clears them, so an assertion near
+       an edge leaves them unsettled for one cycle at most. They are 0 on both
+       sides of the release, since no transfer runs while ``presetn`` is low,
+       and they reach ``clk`` only through the request synchronizers.
    * - ``trst_n``
      - port to ``tck``
      - the asynchronous clear of the TAP, released with ``tms`` high
 
 The constraints bound the asynchronous paths instead of cutting them. The
 reset pins ``rst_n``, ``presetn`` and ``trst_n`` have a maximum delay of
-909 ps, 5,000 ps and 10,000 ps: one period of their own clock for the two
-synchronized resets, and the JTAG budget for ``trst_n``, which clears the TAP
-directly. The crossings between ``clk`` and ``pclk`` and between ``clk`` and
-``tck`` are bounded at 909 ps by ``set_max_delay -ignore_clock_latency`` and
-have no hold check (``set_false_path -hold``), so that data qualified by a
-synchronized toggle has settled when the toggle arrives. In ``shift``,
+909 ps, 5,000 ps and 10,000 ps: one period of their own clock for ``rst_n``
+and ``presetn``, which enter through the reset synchronizers, the ready gates
+and, for ``presetn``, the APB registers' clear, and the JTAG budget for
+``trst_n``, which clears the TAP directly. The crossings between ``clk`` and
+``pclk`` and between ``clk`` and ``tck`` are bounded at 909 ps by
+``set_max_delay -ignore_clock_latency`` and have no hold check
+(``set_false_path -hold``), so that data qualified by a synchronized toggle
+has settled when the toggle arrives. In ``shift``,
 ``clk`` and ``pclk`` are related clocks. The exceptions between them leave
 out the hold check from ``pclk`` into the D inputs of the two ``clk``
 synchronizers that take the snapshot and injection requests, and into the D
@@ -529,8 +543,10 @@ Top units
      - Identification, control, status, counter snapshot and error injection
        on ``pclk``, with the crossings to ``clk``
    * - TAP
-     - IEEE 1149.1 controller on ``tck`` with IDCODE, BYPASS and the MBIST
-       control and status registers
+     - IEEE 1149.1 controller and instruction register on ``tck`` with
+       IDCODE, BYPASS and the MBIST control and status registers, without a
+       boundary-scan register or the standard's SAMPLE, PRELOAD and EXTEST
+       (interface specification, section TAP and MBIST)
    * - MBIST controller
      - March C- on all 56 macros at once, broadcast to the banks through two
        register stages
@@ -566,9 +582,14 @@ is lost. The snapshot and the error injection each cross between ``pclk`` and
 level, each through a two-flop synchronizer. The injection's ``clk`` side
 drives ``cfg_inject_valid`` of the selected bank as a level until that bank's
 ``sts_inject_done`` comes back. Status bits from ``clk`` pass through two-flop
-synchronizers. An APB write has priority over the registers' synchronous
-reset, so that a write in the first cycle after ``presetn`` rises takes effect
-while the reset synchronizer still holds the registers in reset.
+synchronizers. The APB registers clear at every ``pclk`` edge that samples
+the ``presetn`` pin low, ahead of any write, and again on the synchronized
+reset. A write has priority over the synchronized reset, so that a write in
+the first cycle after ``presetn`` rises takes effect while the reset
+synchronizer still holds the registers in reset. The exception is a SNAPSHOT
+or INJECT write while the acknowledge of a handshake that ``presetn`` cut off
+has not yet fallen, which is ignored as while a snapshot or injection is
+pending (interface specification, section APB reset alone).
 
 The TAP's MBIST control register holds a start bit. The MBIST controller acts
 on the synchronized rising edge of that bit: it lowers ``req_ready``, waits
@@ -1278,7 +1299,8 @@ the column "with margins".
      - 480
      - 429
    * - ``req_ready`` flop to pin
-     - 364 external; 70 + 45 AND with ``rst_n`` + 60 wire
+     - 364 external; 70 + 45 AND with ``rst_n`` and the synchronized reset +
+       60 wire
      - 175
      - 575
      - 334

@@ -4,7 +4,7 @@ Duduk-LLC test description
 
 This guide gives you what pattern generation and the tester need for the
 slice ``llc_slice``: its 32 scan chains and how to shift and capture through
-them, the IEEE 1149.1 TAP, and the March test of the 56 SRAM macros that the
+them, the JTAG TAP, and the March test of the 56 SRAM macros that the
 TAP starts and reads. Ports, registers and protocols follow the Duduk-LLC
 interface specification. The chain tables are generated from the routed
 databases by ``scripts/write_test_tables.tcl`` (``make doc-tables``), and each
@@ -96,12 +96,13 @@ With ``scan_mode`` at 1, the reset synchronizers of ``rst_n`` and ``presetn``
 are bypassed, so each pin drives the synchronous reset of its domain directly
 and pattern generation can treat it as an ordinary data input. Every register
 behind these resets resets synchronously, so a reset held low during shift
-does not disturb the chains. ``req_ready`` and ``apb_pready`` are the AND of a
-register with the raw reset pin, in test mode as well. The clock gates take
-``scan_en`` as their test enable, so every gated register shifts, and in
-capture each gate follows its own enable. The two link stages have no reset.
-Hold ``trst_n`` low so that the TAP, whose flops are not scanned, stays in
-Test-Logic-Reset with its MBIST start bit at 0.
+does not disturb the chains. ``apb_pready`` is the AND of a register with the
+raw ``presetn`` pin, and ``req_ready`` the AND of a register with the raw
+``rst_n`` pin and the synchronized main reset, which in test mode is the pin
+itself. The clock gates take ``scan_en`` as their test enable, so every gated
+register shifts, and in capture each gate follows its own enable. The two
+link stages have no reset. Hold ``trst_n`` low so that the TAP, whose flops
+are not scanned, stays in Test-Logic-Reset with its MBIST start bit at 0.
 
 ``clk`` and ``pclk`` are related clocks in shift only. In capture they are
 asynchronous, as in functional operation, so pulse one of them in a capture
@@ -147,10 +148,13 @@ latches of that level alone.
 TAP
 ===
 
-The TAP follows IEEE 1149.1 on ``tck``, ``tms``, ``tdi``, ``tdo`` and
-``trst_n``, as specified in the interface specification, section TAP and
-MBIST. Its controller, instruction register and MBIST start bit are cleared
-asynchronously by ``trst_n``, so they are defined while ``tck`` is parked.
+The TAP on ``tck``, ``tms``, ``tdi``, ``tdo`` and ``trst_n`` follows the IEEE
+1149.1 rules for the TAP controller, the instruction register and the BYPASS
+and IDCODE instructions, as specified in the interface specification, section
+TAP and MBIST. It has no boundary-scan register and no SAMPLE, PRELOAD or
+EXTEST instruction, so it gives no access to the pins. Its controller,
+instruction register and MBIST start bit are cleared asynchronously by
+``trst_n``, so they are defined while ``tck`` is parked.
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +222,7 @@ The IDCODE value has these fields.
      - 16'hDDC0
    * - 11:1
      - manufacturer identity
-     - 11'h000
+     - 11'h000, which is no JEP106 code
    * - 0
      - fixed by IEEE 1149.1
      - 1
@@ -295,7 +299,7 @@ Run time
 
 In ``clk`` cycles, a test on a quiet slice takes about 3 for the start bit to
 pass its synchronizer and reach the controller, then 5,138 from the controller
-leaving idle to done, and 263 more for the clear sweep before traffic may
+leaving idle to done, and 264 more for the clear sweep before traffic may
 start again. The 5,138 are 8 quiet cycles of drain, which cover the 2-cycle
 fence, 2 to set up, 5,120 operations (2 backgrounds, 10 operations a row, 256
 rows) and 8 to finish. Under traffic the drain lasts longer. The testbench run
@@ -313,7 +317,8 @@ When done is set, the controller ends MBIST and every bank runs its clear
 sweep, the same as after a main reset. The cache then holds no line: every way
 is invalid (I) with tag 0 and a correct check code, every age is 7, every
 history entry is invalid, every sampled set's counters and flags are zero, and
-every predictor counter is 4. ``req_ready`` rises 263 cycles after done.
+every predictor counter is 4. The five event counters and the snapshot
+registers keep their values. ``req_ready`` rises 264 cycles after done.
 Whatever the cache held before the test is lost, so write back or drop every
 line that the system still needs before you start it. The fail bits stay
 readable until the next test starts.
