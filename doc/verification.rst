@@ -79,8 +79,10 @@ are those that the run printed on the RTL.
        the TAP in mid-traffic, done with every fail bit 0, traffic resuming
        and done held after the run; a data scan of MBIST_CONTROL with no
        shift, which must keep the start bit at 1. Its activity from the
-       start bit to done gives the power and IR figures at both levels,
-       because MBIST draws more than the lookups.
+       start bit to done gives the power and IR figures at both levels. At
+       the bank it draws 1.1% more than the ``same_bank`` window of the
+       ``workload`` run (R37), and the slice's comparison with the
+       ``distinct`` window has not run yet.
      - ``mbist_cycles`` 5226, from the Update-DR of the start bit to the
        Capture-DR that first reads done; ``mbist_start_ns`` 5573.7 and
        ``mbist_end_ns`` 10324.1, the same window in time

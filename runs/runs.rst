@@ -402,3 +402,25 @@ propagated clocks, and the DRC count is the detailed router's.
      - 0
      - 3,015
      - r36_slice_bank_input_slew.rst
+   * - R37
+     - tag_bank, rebuilt with make from an empty build folder on a new
+       machine, the mended top RTL in its bench
+     - SIGNOFF PASS; MBIST the heavier workload (59.73 against 59.06 mW)
+     - +7.4
+     - 0
+     - +6.8 FF
+     - 0
+     - 0
+     - 4,353
+     - r37_reset_mend.rst
+   * - R37
+     - llc_slice, RTL with the reset mend, on R37's bank
+     - finish stage, stopped in the route of its second round; figures of
+       the repair stage
+     - -18.1
+     - -34.5
+     - +3.6 FF
+     - 0
+     - 0
+     - 2,933
+     - r37_reset_mend.rst

@@ -20,11 +20,15 @@ llc_slice,setup_slack_ns,0.013383
 llc_slice,synth_cells,12523
 llc_slice,timed_endpoints,29540
 llc_slice,wire_length_um,639134
+tag_bank,bench_distinct_end_ns,1561.11
+tag_bank,bench_distinct_start_ns,288.015
 tag_bank,bench_lookups_per_kcycle,1000
 tag_bank,bench_mbist_cycles,5226
 tag_bank,bench_mbist_end_ns,10324.1
 tag_bank,bench_mbist_start_ns,5573.7
+tag_bank,bench_same_bank_end_ns,2832.38
 tag_bank,bench_same_bank_lookups_per_kcycle,500
+tag_bank,bench_same_bank_start_ns,1563.84
 tag_bank,bench_training_latency_cycles,5
 tag_bank,bench_workload_end_ns,3028.8
 tag_bank,bench_workload_start_ns,287.105
