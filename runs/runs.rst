@@ -424,3 +424,14 @@ propagated clocks, and the DRC count is the detailed router's.
      - 0
      - 2,933
      - r37_reset_mend.rst
+   * - R38
+     - llc_slice, RTL with the reset mend, on R37's bank
+     - final stage and GDS; sign-off stopped on crossings; mend stage
+       written, its route stopped
+     - +13.1
+     - 0
+     - +7.1 FF
+     - 0
+     - 0
+     -
+     - r38_slice_mend.rst
