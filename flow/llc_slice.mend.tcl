@@ -176,10 +176,11 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 
 # Check hold with the test controls free, as the stage reports it
 set swaps [dict create]
+set swap_pins [dict create]
 dict for {name pin} $candidates {
   set worst 1e9
   foreach path_end [find_timing_paths -through $pin -path_delay min -scenes FF] {
-    set worst [expr {min($worst, [sta::time_sta_ui [get_property $path_end slack]])}]
+    set worst [expr {min($worst, [get_property $path_end slack])}]
   }
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   set master [[$inst getMaster] getName]
@@ -189,12 +190,34 @@ dict for {name pin} $candidates {
   }
   if {[regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} faster] && [[ord::get_db] findMaster $faster] ne "NULL"} {
     dict set swaps [$inst getName] $faster
+    dict set swap_pins [$inst getName] $pin
   }
 }
 dict for {name faster} $swaps {
   set inst [$block findInst $name]
   puts "Mend: [$inst getName] from [[$inst getMaster] getName] to $faster"
   $inst swapMaster [[ord::get_db] findMaster $faster]
+}
+
+# Undo the swaps that leave a path through the cell with less than 15 ps of hold at FF, since
+# each swap also speeds up the paths through its neighbours, until none is left
+set reverted 1
+while {$reverted > 0} {
+  set reverted 0
+  dict for {name faster} $swaps {
+    set inst [$block findInst $name]
+    set worst 1e9
+    foreach path_end [find_timing_paths -through [dict get $swap_pins $name] -path_delay min -scenes FF] {
+      set worst [expr {min($worst, [get_property $path_end slack])}]
+    }
+    if {$worst < 15.0} {
+      regsub {_ASAP7_75t_L$} $faster {_ASAP7_75t_R} slower
+      puts [format "Mend: %s back to %s, hold %.1f ps at FF" $name $slower $worst]
+      $inst swapMaster [[ord::get_db] findMaster $slower]
+      dict unset swaps $name
+      incr reverted
+    }
+  }
 }
 puts "Mend: [dict size $swaps] cells swapped to LVT"
 report_stage 5_5_mend_edited
