@@ -284,12 +284,13 @@ $(TOP)/4_2_scan.odb $(TOP)/scan_chains.txt &: $(TOP)/scan.stamp
 	$(TOP_RUN) $(OPENROAD) flow/llc_slice.scan_gate.tcl 2>&1 | tee $(TOP)/4_2_scan_gate.log
 
 # Slice clock trees, routing, final views and GDS
-.PHONY: top-cts top-route top-eco top-finish top-mend top-final top-gds
+.PHONY: top-cts top-route top-eco top-finish top-mend top-skew top-final top-gds
 top-cts: $(TOP)/4_3_cts.odb
 top-route: $(TOP)/5_2_route.odb
 top-eco: $(TOP)/5_3_eco.odb
 top-finish: $(TOP)/5_4_finish.odb
 top-mend: $(TOP)/5_5_mend.odb
+top-skew: $(TOP)/5_6_skew.odb
 top-final: $(TOP)/6_final.odb signoff/llc_slice.bumps.toml
 top-gds: $(TOP)/6_final.gds
 
@@ -345,11 +346,19 @@ $(TOP)/mend.stamp: $(TOP)/5_4_finish.odb FORCE
 $(TOP)/5_5_mend.odb: $(TOP)/mend.stamp
 	$(TOP_RUN) $(OPENROAD) flow/llc_slice.mend.tcl 2>&1 | tee $(TOP)/5_5_mend.log
 
-$(TOP)/final.stamp: $(TOP)/5_5_mend.odb FORCE
+# Slow the clock branch of the main reset synchronizer by threshold voltage swaps, which need no
+# routing, so that its port registers stand within the port skew limit
+$(TOP)/skew.stamp: $(TOP)/5_5_mend.odb FORCE
+	$(call refresh,$< $(BANK_VIEWS) $(TOP_STAGE) flow/llc_slice.skew.tcl $(TOP_SDC))
+
+$(TOP)/5_6_skew.odb: $(TOP)/skew.stamp
+	$(TOP_RUN) $(OPENROAD) flow/llc_slice.skew.tcl 2>&1 | tee $(TOP)/5_6_skew.log
+
+$(TOP)/final.stamp: $(TOP)/5_6_skew.odb FORCE
 	$(call refresh,$< $(BANK_VIEWS) $(TOP_STAGE) flow/llc_slice.final.tcl $(TOP_SDC))
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP_SPEF) &: $(TOP)/final.stamp
-	$(TOP_RUN) FINAL_FROM=5_5_mend $(OPENROAD) flow/llc_slice.final.tcl 2>&1 | tee $(TOP)/6_final.log
+	$(TOP_RUN) FINAL_FROM=5_6_skew $(OPENROAD) flow/llc_slice.final.tcl 2>&1 | tee $(TOP)/6_final.log
 
 # Bump feed points for the IR check, from the M9 and M8 straps of the final database that the check
 # reads. The generator must first fail on a grid whose M9 straps stand at the bump pitch.
