@@ -8,28 +8,15 @@ read_db $out/5_5_mend.odb
 read_built_constraints
 set block [ord::get_db_block]
 
-# Extract the mended database
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/5_6_skew_read.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $out/5_6_skew_read.spef
-}
-read_built_constraints
-report_stage 5_6_skew_read
-
 # Report the synchronizer's clock arrivals
 set stages [list {u_main_reset.stages\[0\]_reg} {u_main_reset.stages\[1\]_reg}]
-proc report_arrivals {label} {
+proc report_arrivals {} {
   global stages
   foreach name $stages {
     set pin [get_pins "$name/CLK"]
-    puts [format "Skew: %s %s/CLK latest arrival %.1f ps" $label $name [get_property $pin arrival_max_rise]]
+    puts [format "Skew: %s/CLK latest arrival %.1f ps" $name [get_property $pin arrival_max_rise]]
   }
 }
-report_arrivals before
 
 # Find the buffers that clock the synchronizer's branch alone, from its flops up to the first buffer
 # that drives more than one load. The synchronizer's second stage drives req_ready through logic,
@@ -67,6 +54,20 @@ foreach buffer $branch {
   puts "Skew: [$buffer getName] from $master to $slower, $loads loads"
   $buffer swapMaster [[ord::get_db] findMaster $slower]
 }
-report_arrivals after
-report_stage 5_6_skew
+
+# Write the database before extracting, since extraction drops the detailed router's patches
 write_db $out/5_6_skew.odb
+
+# Extract and report the swapped database
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/5_6_skew.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $out/5_6_skew.spef
+}
+read_built_constraints
+report_arrivals
+report_stage 5_6_skew
+
