@@ -81,8 +81,9 @@ are those that the run printed on the RTL.
        shift, which must keep the start bit at 1. Its activity from the
        start bit to done gives the power and IR figures at both levels. At
        the bank it draws 1.1% more than the ``same_bank`` window of the
-       ``workload`` run (R37), and the slice's comparison with the
-       ``distinct`` window has not run yet.
+       ``workload`` run (R37), and at the slice 2.9% more than the
+       ``distinct`` window, with each bank charged its power at one lookup
+       every 8 cycles (R39).
      - ``mbist_cycles`` 5226, from the Update-DR of the start bit to the
        Capture-DR that first reads done; ``mbist_start_ns`` 5573.7 and
        ``mbist_end_ns`` 10324.1, the same window in time

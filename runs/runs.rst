@@ -435,3 +435,14 @@ propagated clocks, and the DRC count is the detailed router's.
      - 0
      -
      - r38_slice_mend.rst
+   * - R39
+     - llc_slice, RTL with the reset mend, on R37's bank, through the mend
+       and skew stages
+     - SIGNOFF PASS; MBIST the heavier workload (490.09 against 476.29 mW)
+     - +18.9
+     - 0
+     - +6.1 FF
+     - 0
+     - 0
+     - 3,004
+     - r39_slice_mend_signoff.rst
